@@ -18,15 +18,15 @@ significant.
 Clocks and resets
 -----------------
 
-=============== ===== ===========================================================
-Port            Dir   Description
-=============== ===== ===========================================================
-``core_clk``    in    Core clock, 800 MHz (1.25 ns), 100 MHz in scan shift
-``core_rst_n``  in    Core reset, active low, asynchronous
-``axi_rst_n``   in    Interconnect reset, active low, asynchronous
-``ring_clk``    in    Register ring clock, 100 MHz, asynchronous to ``core_clk``
-``ring_rst_n``  in    Ring reset, active low, asynchronous
-=============== ===== ===========================================================
+============== === ============ =================================================
+Port           Dir Description
+============== === ============ =================================================
+``core_clk``   in  Core         clock, 800 MHz (1.25 ns), 100 MHz in scan shift
+``core_rst_n`` in  Core         reset, active low, asynchronous
+``axi_rst_n``  in  Interconnect reset, active low, asynchronous
+``ring_clk``   in  Register     ring clock, 100 MHz, asynchronous to ``core_clk``
+``ring_rst_n`` in  Ring         reset, active low, asynchronous
+============== === ============ =================================================
 
 Every port except the ring ports and ``scan_*`` is sampled and driven on the
 rising edge of ``core_clk``.
@@ -57,16 +57,16 @@ Commit port (east edge)
 A commit places one compressed block into a stream's open page and maps the LBA
 to it.
 
-=================== ===== ======= ===============================================
-Port                Dir   Width   Description
-=================== ===== ======= ===============================================
-``commit_valid``    in    1       Request valid
-``commit_ready``    out   1       Request ready
-``commit_data``     in    64      Request fields, below
-``commit_resp_valid`` out 1       Response valid
-``commit_resp_ready`` in  1       Response ready
-``commit_resp_data``  out 49      Response fields, below
-=================== ===== ======= ===============================================
+===================== === ===== ======================
+Port                  Dir Width Description
+===================== === ===== ======================
+``commit_valid``      in  1     Request valid
+``commit_ready``      out 1     Request ready
+``commit_data``       in  64    Request fields, below
+``commit_resp_valid`` out 1     Response valid
+``commit_resp_ready`` in  1     Response ready
+``commit_resp_data``  out 49    Response fields, below
+===================== === ===== ======================
 
 =========== ======= =============================================================
 Bits        Field   Meaning
@@ -96,16 +96,16 @@ They are zero otherwise.
 Lookup port (east edge)
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-=================== ===== ======= ===============================================
-Port                Dir   Width   Description
-=================== ===== ======= ===============================================
-``lookup_valid``    in    1       Request valid
-``lookup_ready``    out   1       Request ready
-``lookup_data``     in    40      [31:0] lba, [39:32] tag
-``lookup_resp_valid`` out 1       Response valid
-``lookup_resp_ready`` in  1       Response ready
-``lookup_resp_data``  out 58      [46:0] map entry, [49:47] status, [57:50] tag
-=================== ===== ======= ===============================================
+===================== === ===== =============================================
+Port                  Dir Width Description
+===================== === ===== =============================================
+``lookup_valid``      in  1     Request valid
+``lookup_ready``      out 1     Request ready
+``lookup_data``       in  40    [31:0] lba, [39:32] tag
+``lookup_resp_valid`` out 1     Response valid
+``lookup_resp_ready`` in  1     Response ready
+``lookup_resp_data``  out 58    [46:0] map entry, [49:47] status, [57:50] tag
+===================== === ===== =============================================
 
 A lookup returns the map entry of its LBA.
 The entry is all zeros when the status is not done.
@@ -117,16 +117,16 @@ A relocation moves a block that garbage collection has copied.
 It is applied only if the map entry still equals the expected old location, so
 a host commit to the same LBA always wins.
 
-======================= ===== ======= ===========================================
-Port                    Dir   Width   Description
-======================= ===== ======= ===========================================
-``relocation_valid``    in    1       Request valid
-``relocation_ready``    out   1       Request ready
-``relocation_data``     in    128     Request fields, below
-``relocation_resp_valid`` out 1       Response valid
-``relocation_resp_ready`` in  1       Response ready
-``relocation_resp_data``  out 11      [2:0] status, [10:3] tag
-======================= ===== ======= ===========================================
+========================= === ===== ========================
+Port                      Dir Width Description
+========================= === ===== ========================
+``relocation_valid``      in  1     Request valid
+``relocation_ready``      out 1     Request ready
+``relocation_data``       in  128   Request fields, below
+``relocation_resp_valid`` out 1     Response valid
+``relocation_resp_ready`` in  1     Response ready
+``relocation_resp_data``  out 11    [2:0] status, [10:3] tag
+========================= === ===== ========================
 
 =========== =========== =========================================================
 Bits        Field       Meaning
@@ -271,32 +271,32 @@ The AXI4 manager has a 256-bit data bus, a 40-bit address and a 6-bit ID.
 Every transaction is one beat of 32 bytes: AxLEN, AxSIZE and AxBURST are not
 brought out and take their AXI4 defaults (one beat, the full bus width, INCR).
 
-============================ ===== ======= ==========================================
-Port                         Dir   Width   Description
-============================ ===== ======= ==========================================
-``m_axi_awvalid``            out   1       Write address valid
-``m_axi_awready``            in    1       Write address ready
-``m_axi_awid``               out   6       Write ID, 0 to 7
-``m_axi_awaddr``             out   40      Write address, 32-byte aligned
-``m_axi_wvalid``             out   1       Write data valid
-``m_axi_wready``             in    1       Write data ready
-``m_axi_wdata``              out   256     Write data
-``m_axi_wstrb``              out   32      Byte strobes
-``m_axi_wlast``              out   1       Always high
-``m_axi_bvalid``             in    1       Write response valid
-``m_axi_bready``             out   1       Write response ready
-``m_axi_bid``                in    6       Write response ID
-``m_axi_bresp``              in    2       OKAY (0) or EXOKAY (1) pass, SLVERR and DECERR fail
-``m_axi_arvalid``            out   1       Read address valid
-``m_axi_arready``            in    1       Read address ready
-``m_axi_arid``               out   6       Read ID, the in-flight entry
-``m_axi_araddr``             out   40      Read address, 32-byte aligned
-``m_axi_rvalid``             in    1       Read data valid
-``m_axi_rready``             out   1       Read data ready
-``m_axi_rid``                in    6       Read ID
-``m_axi_rdata``              in    256     Read data
-``m_axi_rresp``              in    2       As ``m_axi_bresp``
-============================ ===== ======= ==========================================
+================= === ===== ===================================================
+Port              Dir Width Description
+================= === ===== ===================================================
+``m_axi_awvalid`` out 1     Write address valid
+``m_axi_awready`` in  1     Write address ready
+``m_axi_awid``    out 6     Write ID, 0 to 7
+``m_axi_awaddr``  out 40    Write address, 32-byte aligned
+``m_axi_wvalid``  out 1     Write data valid
+``m_axi_wready``  in  1     Write data ready
+``m_axi_wdata``   out 256   Write data
+``m_axi_wstrb``   out 32    Byte strobes
+``m_axi_wlast``   out 1     Always high
+``m_axi_bvalid``  in  1     Write response valid
+``m_axi_bready``  out 1     Write response ready
+``m_axi_bid``     in  6     Write response ID
+``m_axi_bresp``   in  2     OKAY (0) or EXOKAY (1) pass, SLVERR and DECERR fail
+``m_axi_arvalid`` out 1     Read address valid
+``m_axi_arready`` in  1     Read address ready
+``m_axi_arid``    out 6     Read ID, the in-flight entry
+``m_axi_araddr``  out 40    Read address, 32-byte aligned
+``m_axi_rvalid``  in  1     Read data valid
+``m_axi_rready``  out 1     Read data ready
+``m_axi_rid``     in  6     Read ID
+``m_axi_rdata``   in  256   Read data
+``m_axi_rresp``   in  2     As ``m_axi_bresp``
+================= === ===== ===================================================
 
 Reads use IDs 0 to ``INFLIGHT_ENTRIES`` - 1, and at most one read is
 outstanding with each ID.
@@ -392,14 +392,14 @@ Only a core reset clears the sticky error.
 Register ring (west edge)
 -------------------------
 
-================== ===== ======= ================================================
-Port               Dir   Width   Description
-================== ===== ======= ================================================
-``ring_in_valid``  in    1       Flit valid
-``ring_in_data``   in    32      Flit
-``ring_out_valid`` out   1       Flit valid
-``ring_out_data``  out   32      Flit
-================== ===== ======= ================================================
+================== === ===== ===========
+Port               Dir Width Description
+================== === ===== ===========
+``ring_in_valid``  in  1     Flit valid
+``ring_in_data``   in  32    Flit
+``ring_out_valid`` out 1     Flit valid
+``ring_out_data``  out 32    Flit
+================== === ===== ===========
 
 The ring is a daisy chain of nodes on ``ring_clk``.
 Every flit that enters at ``ring_in`` leaves at ``ring_out`` exactly two ring
@@ -452,33 +452,28 @@ Registers
 Addresses are word addresses. Every register is 32 bits; bits not listed read as
 zero and are ignored on write.
 
-======= ================== ====== ============ ==========================================
-Address Name               Access Reset        Fields
-======= ================== ====== ============ ==========================================
-0x00    ``STATUS``         RO     0            [0] clearing, [1] flush busy, [2] sticky error,
-                                               [3] counter saturated, [4] journal full,
-                                               [5] commits held (flush, or journal full)
-0x01    ``CONTROL``        WO     --           [0] start flush, [1] clear counter saturated
-0x02    ``MAP_BASE_LO``    RW     0            [31:5] address bits 31:5
-0x03    ``MAP_BASE_HI``    RW     0            [7:0] address bits 39:32
-0x04    ``HEADER_BASE_LO`` RW     0            [31:5] address bits 31:5
-0x05    ``HEADER_BASE_HI`` RW     0            [7:0] address bits 39:32
-0x06    ``JOURNAL_BASE_LO`` RW    0            [31:5] address bits 31:5
-0x07    ``JOURNAL_BASE_HI`` RW    0            [7:0] address bits 39:32
-0x08    ``JOURNAL_BEATS``  RW     0x100        [15:0] buffer size in beats, 2 or more
-0x09    ``JOURNAL_WRITE``  RO     0            [15:0] next beat to be written
-0x0A    ``JOURNAL_READ``   RW     0            [15:0] next beat firmware will read
-0x0B    ``LBA_COUNT``      RW     0xFFFFFFFF   [31:0] LBAs served by this copy
-0x0C    ``COUNTER_WINDOW`` RW     0            [27:0] first page of the counter window
-0x0D    ``COUNTER_INDEX``  RW     0            [9:0] counter that COUNTER_DATA shows
-0x0E    ``COUNTER_DATA``   RW     0            [15:0] live 16-byte units of page
-                                               COUNTER_WINDOW + COUNTER_INDEX
-0x0F    ``RUN_STATUS``     RO     0            [7:0] next run given and not yet taken,
-                                               [15:8] stream has an open page
-0x10+2n ``RUN_START``\ n   RW     0            [27:0] first page of stream n's next run
-0x11+2n ``RUN_PAGES``\ n   RW     0            [15:0] pages in the run; a write of a
-                                               value other than 0 gives the run
-======= ================== ====== ============ ==========================================
+======= =================== ====== ========== ==================================================================================================================================
+Address Name                Access Reset      Fields
+======= =================== ====== ========== ==================================================================================================================================
+0x00    ``STATUS``          RO     0          [0] clearing, [1] flush busy, [2] sticky error, [3] counter saturated, [4] journal full, [5] commits held (flush, or journal full)
+0x01    ``CONTROL``         WO     --         [0] start flush, [1] clear counter saturated
+0x02    ``MAP_BASE_LO``     RW     0          [31:5] address bits 31:5
+0x03    ``MAP_BASE_HI``     RW     0          [7:0] address bits 39:32
+0x04    ``HEADER_BASE_LO``  RW     0          [31:5] address bits 31:5
+0x05    ``HEADER_BASE_HI``  RW     0          [7:0] address bits 39:32
+0x06    ``JOURNAL_BASE_LO`` RW     0          [31:5] address bits 31:5
+0x07    ``JOURNAL_BASE_HI`` RW     0          [7:0] address bits 39:32
+0x08    ``JOURNAL_BEATS``   RW     0x100      [15:0] buffer size in beats, 2 or more
+0x09    ``JOURNAL_WRITE``   RO     0          [15:0] next beat to be written
+0x0A    ``JOURNAL_READ``    RW     0          [15:0] next beat firmware will read
+0x0B    ``LBA_COUNT``       RW     0xFFFFFFFF [31:0] LBAs served by this copy
+0x0C    ``COUNTER_WINDOW``  RW     0          [27:0] first page of the counter window
+0x0D    ``COUNTER_INDEX``   RW     0          [9:0] counter that COUNTER_DATA shows
+0x0E    ``COUNTER_DATA``    RW     0          [15:0] live 16-byte units of page COUNTER_WINDOW + COUNTER_INDEX
+0x0F    ``RUN_STATUS``      RO     0          [7:0] next run given and not yet taken, [15:8] stream has an open page
+0x10+2n ``RUN_START``\ n    RW     0          [27:0] first page of stream n's next run
+0x11+2n ``RUN_PAGES``\ n    RW     0          [15:0] pages in the run; a write of a value other than 0 gives the run
+======= =================== ====== ========== ==================================================================================================================================
 
 n is 0 to 7, so the map ends at 0x1F.
 A write of ``RUN_PAGES`` while bit n of ``RUN_STATUS`` [7:0] is set replaces
@@ -495,6 +490,8 @@ Live-byte counters
 Each of the 1,024 pages from ``COUNTER_WINDOW`` on has a 16-bit count of its live
 16-byte units.
 A page outside the window is not counted.
+A write of ``COUNTER_WINDOW`` leaves every count as it is, so firmware writes the
+counts of the new window after it.
 A count stops at 0 and at 65,535 instead of wrapping, and sets ``STATUS`` [3],
 which stays set until firmware writes ``CONTROL`` [1].
 A write of ``COUNTER_DATA`` sets the selected count.
@@ -539,6 +536,10 @@ counters through ``COUNTER_DATA`` afterwards.
 A reset with ``axi_rst_n`` low does the same without the quiesce, since the
 interconnect has forgotten every transaction.
 
+Hold each reset low for at least four edges of its clock.
+Once a quiesce has started, the core reset follows it even if ``core_rst_n``
+rises before the quiesce ends.
+
 While the core is in reset or clearing, every ring write gets retry and every
 word of the ring's copy is not valid; they become valid once the core has sent
 them again after its reset.
@@ -553,13 +554,13 @@ Requests on the other ports go on as before.
 Scan (west edge)
 ----------------
 
-============== ===== ======= ====================================================
-Port           Dir   Width   Description
-============== ===== ======= ====================================================
-``scan_en``    in    1       Shift enable; hold low in functional mode
-``scan_in``    in    8       Chain inputs
-``scan_out``   out   8       Chain outputs
-============== ===== ======= ====================================================
+============ === ===== =========================================
+Port         Dir Width Description
+============ === ===== =========================================
+``scan_en``  in  1     Shift enable; hold low in functional mode
+``scan_in``  in  8     Chain inputs
+``scan_out`` out 8     Chain outputs
+============ === ===== =========================================
 
 There are eight chains. Chain 7 holds the ring-domain flip-flops and is
 shifted by ``ring_clk``; chains 0 to 6 hold the core flip-flops and are

@@ -1,0 +1,356 @@
+Buckthorn-L2P design review
+===========================
+
+The plan of ``l2p_engine`` was reviewed against the Buckthorn-L2P block
+implementation specification before any design work, by working concrete cases
+through it step by step and recomputing its budgets.
+The plan was then fixed, reviewed again, changed, and the changed plan reviewed
+a third time.
+Each table below keeps one review's failing cases, how serious each one is, the
+fix now in the specification and the interface document (or the reason for
+none), and the testbench run or flow run that covers it.
+Bench runs are named as their plusargs (``+test=NAME``).
+
+First review of the plan
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 37 15
+
+   * - Ref
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - A lookup of LBA a + 1,024 misses set S and sends a fill. A commit to LBA a
+       still hits the old tag and ends done, then the fill overwrites S, so the
+       commit is lost while the counters have already moved its bytes.
+     - serious
+     - A miss marks its set busy, and every later request to that set parks
+       until the fill is written, hits included.
+     - ``+test=interlock``
+   * - O2
+     - A commit to (T0, S) writes in W while a request to (T1, S) is in M2. That
+       request misses with a victim that lacks the commit and its dirty bit, so
+       the change is never written back. The flush walker races the same way.
+     - serious
+     - Every segment write in W and every fill forwards the segment and the
+       set's tag, valid and dirty bits to M1, M2 and the flush walker. The victim
+       is taken at the end of M2.
+     - ``+test=interlock``, ``+test=flush``
+   * - O3
+     - A request that read S one cycle before a fill wrote it sees the old tag in
+       M2, sends a second fill with a stale victim, and that fill overwrites a
+       commit made in between.
+     - serious
+     - Fill writes are forwarded like W writes, and the busy set parks every
+       later request of the set.
+     - ``+test=interlock``
+   * - O4
+     - Two lookups of one LBA arrive on consecutive edges. The second waits for
+       the first to finish, answers after nine cycles, and the rate falls below
+       one lookup a cycle.
+     - serious
+     - A request waits only behind an older parked request of its LBA.
+       Otherwise it follows in pipeline order and takes older writes from the
+       bypass.
+     - ``+test=workload``, ``+test=order``
+   * - O5
+     - The spare cycle of hit latency did not exist. With an extra output stage,
+       the count from the accepting edge to the sampling edge is six, not five.
+     - minor
+     - The lookup response register is loaded at the end of M2 next to the east
+       pins, the count is defined as five, and no stage may be added.
+     - ``+test=workload``
+   * - O6
+     - A fill address of map base plus set address puts every tag of a set on
+       one DRAM beat.
+     - serious
+     - The fill address is ``MAP_BASE`` + LBA[31:2] x 32.
+     - ``+test=interlock``
+   * - O7
+     - With blocks of 256 units a page closes every four commits. Reading all 32
+       slots and sending eight beats costs about nine header RAM cycles and 2.25
+       write cycles a commit, more than the two cycles a commit has.
+     - serious
+     - Only used slots were read and sent, and the journal gathers records in a
+       register while its RAM is empty. The second review replaced the header
+       part with one-beat group writes (its case 6).
+     - ``+test=headers``, ``+test=workload``
+   * - O8
+     - If the controller's interleave bit lies in LBA[9:0] and reaches the block,
+       half of the cache entries are never used.
+     - minor
+     - The ports carry the copy's own LBA, with the interleave bit removed by
+       the controller.
+     - ``+test=random``
+   * - O9
+     - Four counters share a 64-bit word, so a whole-word write undoes a
+       neighbor's update that is still in the pipe.
+     - minor
+     - The counter wrapper writes one 16-bit counter under the register file's
+       bit mask.
+     - ``+test=counters``
+   * - L1
+     - A core reset alone arrives with reads outstanding on IDs 0 to 31 and a
+       header burst partly sent. After the reset a stale read response with ID 0
+       fills a new miss of entry 0 with another segment, and the next write's
+       data completes the old burst.
+     - serious
+     - A core reset first quiesces the AXI manager. The ports drop ready, no new
+       address is sent, a started write is finished with zero strobes and
+       outstanding responses are taken, for at most 4,096 cycles.
+     - ``+test=resets``
+   * - L2
+     - A dirty victim's writeback returns SLVERR after its request has ended
+       done, and the next lookup refills the old location from DRAM. A failed
+       fill was installed as valid.
+     - serious
+     - A failed fill installs nothing and its issuer ends with AXI error. A
+       failed write is sent again up to three times with its data kept, and then
+       the sticky error stops commits and relocations. The journal pointer does
+       not pass a failed beat.
+     - ``+test=errors``
+   * - L3
+     - Firmware writes two registers back to back. The handshake into the core
+       takes about five ring cycles and the node has one data register and may
+       not stall the ring, so the second write is lost. During a core reset all
+       writes but one are lost.
+     - serious
+     - Writes cross in an asynchronous FIFO of four entries with Gray-coded
+       pointers. A write that finds it full, or the core in reset, gets retry.
+     - ``+test=ring``
+   * - L4
+     - The ring domain is reset while a flush runs. A read of the flush status
+       in the first ring cycle after the reset shows idle, and firmware resets
+       the core and loses the dirty segments.
+     - serious
+     - Each word of the ring's copy has a valid bit, cleared by the ring reset
+       and set when the core sends the word again. A read of a word that is not
+       valid gets retry.
+     - ``+test=ring``, ``+test=resets``
+   * - L5
+     - After a core reset alone the counters are zero while the map in DRAM
+       still points into the window, so the first debit wraps a 16-bit counter.
+     - minor
+     - Counters stop at 0 and 65,535 and set a sticky bit, and firmware can read
+       and write each one through the ring to rebuild them.
+     - ``+test=counters``
+   * - B1
+     - The drafted limits named ``cmt_*``, ``lkp_*`` and ``rlc_*``, so the
+       500 ps and 560 ps budgets matched no port and the constraint check would
+       fail.
+     - serious
+     - The limits name ``commit_*``, ``lookup_*`` and ``relocation_*``.
+     - sign-off
+   * - B2
+     - No port entry gave a driver or a load, and no budget covered the shift
+       mode or the scan ports.
+     - serious
+     - A catch-all entry gives ``BUFx2_ASAP7_75t_L`` and 5 fF. Every budget
+       names both modes, and the scan ports get half their clock's period.
+     - sign-off
+   * - B3
+     - A hand-placed trunk to the core's center leaves gated branches
+       unbalanced (84 ps of skew was seen on an earlier ASAP7 block with 72 clock
+       gates) and adds 50 to 80 ps to a tree of about 300 ps, against the caps
+       on skew and insertion.
+     - serious
+     - The tree builder builds from the pin with M5 clock RC and strong buffers,
+       the SRAM clock pins join the register tree after it, and SLVT clock
+       buffers are the reserve.
+     - clock tree run, sign-off
+   * - B4
+     - A crossing bound of one core period is 10 ns in shift mode, so a shift
+       constraint file that bounds crossings by its own period fails the limit.
+     - minor
+     - The bound is 1.25 ns in both modes.
+     - sign-off
+   * - B5
+     - A cell ceiling of twice the estimate lets synthesis reach 150,000 cells
+       before the size check fails.
+     - minor
+     - None. The ceiling allows for synthesis settings, which alone move the
+       count by half. The size is held by choosing the in-flight depth that
+       comes nearest 50,000 instances and by fixing the outline at RTL freeze.
+     - sign-off, placement run
+   * - B6
+     - Skew could be taken from sign-off's register skew figure.
+     - minor
+     - None. That figure covers registers only, not the SRAM clock pins, so the
+       project's own script measures skew over both.
+     - clock tree run
+
+Second review of the plan
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 37 15
+
+   * - Ref
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A commit parks in M2 to wait for a fill. A younger commit of the same LBA
+       was searched in I1 before the older one parked, so it goes on, reaches M2
+       just after the fill is written, and takes effect first.
+     - serious
+     - A request that parks in M2 parks every younger request of the same LBA in
+       I1, M0 and M1 behind it.
+     - ``+test=order``, ``+test=interlock``
+   * - 2
+     - The block shared its reset with the interconnect. When both were reset,
+       the interconnect forgot the write addresses it had taken while the block
+       still offered their data beats.
+     - serious
+     - A new input, ``axi_rst_n``, gates the AXI valids at once by its
+       synchronized value and resets the core without a quiesce. The quiesce
+       runs only for ``core_rst_n`` alone.
+     - ``+test=resets``
+   * - 3
+     - A flush wrote back every changed segment and drained the journal, but the
+       header records of open pages stayed in the header RAM, so DRAM lacked the
+       headers of blocks that were already mapped.
+     - serious
+     - The flush closes every open page and writes the last partial group of
+       each.
+     - ``+test=flush``
+   * - 4
+     - Firmware writes a register and reads it at once. The ring's copy still
+       holds the old value and the read returns it.
+     - serious
+     - A queued write makes the written word and ``STATUS``, ``RUN_STATUS`` and
+       ``COUNTER_DATA`` not valid until an update arrives that carries the
+       matching count of applied writes.
+     - ``+test=ring``
+   * - 5
+     - After a writeback failed for good, a lookup that missed on that segment
+       either refilled the old location from DRAM or waited for ever for the
+       writeback buffer.
+     - serious
+     - Fixed without answering from the buffer. The segment stays in the
+       writeback buffer, and in the sticky-error state a lookup that misses on
+       that segment, or that would evict a changed segment, ends with AXI error.
+     - ``+test=errors``
+   * - 6
+     - Writing a page's headers at page close could not keep up with one commit
+       every two cycles over eight streams, because closes bunch up and each
+       needs a burst of header RAM reads and write beats.
+     - serious
+     - Each group of four records is written as a one-beat write as soon as it
+       is complete, the partial group at page close. The 32 slots of a stream
+       are used as a ring across pages.
+     - ``+test=headers``, ``+test=workload``
+
+Review of the changed plan
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 37 15
+
+   * - Ref
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A lookup of LBA a waits in its port register while a commit of LBA a,
+       accepted later on the commit port, wins the arbiter and takes effect
+       first.
+     - serious
+     - Port registers keep the order of acceptance, and a request issues only if
+       no older request of the same LBA waits in another port register.
+     - ``+test=order``
+   * - R2
+     - The tag RAM has one port, and a commit wrote its tag word in W while M0
+       read the tag RAM for another request.
+     - serious
+     - The valid and dirty bits are 512 flip-flops, only fills write the tag
+       RAM, and every request is held in I1 while a fill is in M2.
+     - ``+test=interlock``
+   * - R3
+     - A ring or core reset alone left the other side's FIFO pointers and write
+       count as they were, so the counts never matched again and the copy stayed
+       not valid. Framing after a ring reset was undefined.
+     - serious
+     - A reset of either domain clears both sides of both FIFOs and both counts.
+       Writes acknowledged in the last ring cycles before a core reset are
+       discarded. Framing starts at the first valid flit after the ring reset.
+     - ``+test=resets``, ``+test=ring``
+   * - R4
+     - A miss took a dirty victim but left its set valid and dirty, so a second
+       miss on the set took the same segment again and two writebacks of it were
+       outstanding, free to complete in either order.
+     - serious
+     - A miss clears its set's valid and dirty bits when it takes the victim,
+       and one writeback is outstanding at a time.
+     - ``+test=interlock``, ``+test=errors``
+   * - R5
+     - A flush started while accepted commits waited for fills. The walker passed
+       their sets first, and the flush ended with those commits' segments still
+       changed.
+     - serious
+     - The flush first waits until no commit or relocation is left in the
+       in-flight table, then walks the sets, then closes pages and drains the
+       journal.
+     - ``+test=flush``
+   * - R6
+     - Journal room was not reserved for requests already in the pipe, and the
+       full test used the answered pointer, so beats sent but not answered could
+       overrun the buffer in DRAM.
+     - serious
+     - A commit or relocation takes a journal credit in I1, and the full test
+       counts beats sent.
+     - ``+test=random``, ``+test=flush``
+   * - R7
+     - Four write IDs at a write round trip of 40 cycles give 0.1 beats a cycle,
+       less than header and journal records need at the full commit rate.
+     - serious
+     - A write buffer of eight beats uses IDs 0 to 7, and the interface
+       document states the assumed DRAM latencies (24 cycles for a write, 40 for
+       a read). The header RAM stays at its full port, as the requirements plan
+       it.
+     - ``+test=workload``
+   * - R8
+     - Some park reasons had no wake event, so a parked request could sleep for
+       ever, and a full response queue on one port could block the other ports.
+     - serious
+     - A table gives each park reason its wake event. Four in-flight entries are
+       kept for each port. A set is busy only while its fill is outstanding, and
+       the owner replays right behind the fill.
+     - ``+test=random``, ``+test=interlock``
+   * - R9
+     - Replay of the lowest entry first lets wakes on low entries pass a parked
+       request in a high entry for ever.
+     - serious
+     - Replays go oldest first, by an age matrix.
+     - ``+test=interlock``
+   * - R10
+     - The combined rate of commits and relocations was undefined, so a commit
+       and a relocation on alternate cycles would need a bank write every cycle.
+     - serious
+     - Commits and relocations together issue at most once in any two cycles.
+     - ``+test=workload``
+   * - R11
+     - The quiesce changed a write beat whose valid was already raised, and did
+       not cover responses that arrive after the timeout.
+     - minor
+     - Partly fixed. A raised valid keeps its payload. After the 4,096-cycle
+       limit the block takes it that the interconnect was reset and expects no
+       late response, as the plan assumes, so a late response is not handled.
+     - ``+test=resets``
+   * - R12
+     - Several outcomes of the packer and of the status were not predictable:
+       when a stream takes a new run, which status wins, and what a flush does
+       to open pages.
+     - minor
+     - A run is latched at the ``RUN_PAGES`` write and taken by the commit that
+       needs it, the status precedence is stated, and the flush closes every
+       open page.
+     - ``+test=headers``, ``+test=errors``, ``+test=flush``

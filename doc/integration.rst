@@ -1,0 +1,240 @@
+Buckthorn-L2P integration
+=========================
+
+``l2p_engine`` is a hardened block that maps the logical blocks of the SSD to
+places in flash pages.
+It talks to the DRAM controller over its own AXI4 manager, takes commits,
+lookups and relocations on three valid/ready ports, and is configured over the
+register ring.
+This document tells you how to place it in the controller, bring it up and keep
+it running.
+The behavior at the pins and registers is defined in the interface document,
+which you need beside this one.
+
+Two copies
+----------
+
+The controller holds two copies of the block and steers each LBA to one of
+them by an interleave bit.
+Remove that bit before the request reaches the block, so that each copy sees a
+dense LBA of its own in which every bit is significant.
+If the bit reached the block inside LBA[9:0], half of each copy's cache would
+never be used.
+
+Each copy is a separate ring node with its own registers, so give each its own
+map table (``MAP_BASE``, ``LBA_COUNT`` x 8 bytes), its own journal buffer and
+its own page runs.
+The copies may share ``HEADER_BASE``, because header records are placed by page
+and two copies never write the same page as long as their runs are disjoint.
+A relocation goes to the copy that owns its LBA, so garbage collection can put
+blocks of both copies into one page.
+The live byte count of such a page is then the sum of the two copies' counts.
+
+The two AXI managers use the same ID values, so the interconnect must keep them
+apart, for instance by adding a port bit to the ID.
+
+Pins and budgets
+----------------
+
+================================ ======================= ========= ==============================
+Ports                            Edge                    Clock     Input and output delay
+================================ ======================= ========= ==============================
+``m_axi_*``                      north                   core_clk  680 ps
+``commit_*``, ``lookup_*``       east                    core_clk  500 ps
+``relocation_*``                 south                   core_clk  560 ps
+``ring_in_*``, ``ring_out_*``    west                    ring_clk  4.5 ns
+``core_clk``                     south-west corner       --        --
+``ring_clk``, ``*_rst_n``        west                    --        asynchronous resets
+``scan_*``                       west                    per chain half the clock period
+================================ ======================= ========= ==============================
+
+The delays are the part of the period that your side of each port may use, and
+they count from the mean clock arrival at the block's port registers.
+The block was timed with every input driven by ``BUFx2_ASAP7_75t_L`` and every
+output loaded with 5 fF, and with a minimum delay of zero outside.
+A longer wire on your side needs a register or a repeater close to the pin.
+The AXI port faces the DRAM controller, and the clock pin sits under that
+controller's clock divider.
+
+Clocks
+~~~~~~
+
+``core_clk`` is the DRAM controller's half-rate clock at 800 MHz.
+The block's clock tree has an insertion delay of 350 ps or less, so that you
+can balance it against the DRAM controller's tree.
+``ring_clk`` is the register ring's 100 MHz clock, asynchronous to
+``core_clk``.
+For scan shift, run both pins at 100 MHz with ``scan_en`` high.
+Chains 0 to 6 shift on ``core_clk`` and chain 7 on ``ring_clk``, and every chain
+inverts.
+Keep ``scan_en`` low in functional mode.
+
+Resets
+~~~~~~
+
+All resets are active low and asynchronous at the pins, and every register
+behind them resets on a clock edge, so keep both clocks running while any reset
+is low.
+Hold a reset low for at least four edges of its clock.
+
+At power-up:
+
+1. Hold ``axi_rst_n``, ``core_rst_n`` and ``ring_rst_n`` low while the clocks
+   start.
+2. Release ``axi_rst_n`` and ``core_rst_n`` together, no earlier than the reset
+   of the interconnect and the DRAM controller.
+3. Release ``ring_rst_n``.
+   The ring master sends nothing until the ring reset has ended, and its first
+   valid flit is a header.
+
+The block then clears its counters and raises the ready of its request ports.
+Until then, ring writes get retry and reads of the block's registers get retry.
+
+Drive ``axi_rst_n`` low whenever the interconnect or the DRAM controller is
+reset.
+Use ``core_rst_n`` alone only while the interconnect keeps answering, because
+the block then waits for the responses of every outstanding transaction before
+it resets its core.
+Keep ``core_rst_n`` low for at least 4,100 core cycles in that case, so that the
+quiesce can end within its limit while the reset is still asserted.
+
+AXI
+---
+
+Every transaction is one beat of 32 bytes.
+The block brings out no burst length, size, burst type, lock, cache, protection
+or QoS signal, so tie them at the interconnect to one beat, the full width,
+INCR and your system's defaults.
+Reads use IDs 0 to ``INFLIGHT_ENTRIES`` - 1 (0 to 31 as built) and writes IDs 0
+to 7, with at most one transaction outstanding on each ID.
+Responses may return in any order.
+The block never reads a segment while a write of it is outstanding, so the
+interconnect need not order a read behind a write to the same address.
+
+The sustained rates in the interface document assume that a read is answered
+within 40 cycles and a write within 24 cycles from its address.
+Slower answers do not break the block, but commits stall once eight writes are
+outstanding, and misses take longer.
+A response of SLVERR or DECERR to a write makes the block send it again, up to
+three times, and then set its sticky error.
+
+Register ring
+-------------
+
+The block is one node of the daisy chain.
+It passes every flit on exactly two ring cycles after it arrives, never stalls
+the ring, and answers a request in the two slots that the request arrives in.
+
+To reach a node, send a two-flit packet (a header and a data flit on
+consecutive cycles) with hops set to the number of nodes that the request must
+pass first, which is 0 for the first node after the master.
+Every node delays every flit by the same two cycles, so responses come back to
+the master in the order of the requests, a fixed number of cycles later.
+Bits [23:18] of the header are copied through, and you can use them as a
+sequence number.
+
+A response's status is OK, retry or no such register.
+On retry, send the same packet again.
+A write answered with retry was not queued and changed nothing.
+A read answered with retry found its word not valid, which happens after a
+write to it, after either reset and while the core is in reset.
+The core applies a queued write within about ten ring cycles, so wait at least
+that long before you send the packet again.
+An OK answer to a read after a write always shows the written value or a later
+one.
+
+Firmware
+--------
+
+Bring-up
+~~~~~~~~
+
+After each core reset, configure a copy in this order:
+
+1. Read ``STATUS`` until it is answered OK with bit 0 (clearing) low.
+2. Write ``MAP_BASE_LO`` and ``_HI``, and ``HEADER_BASE_LO`` and ``_HI``.
+   The map table in DRAM must already hold the map. A table of zeros maps
+   nothing.
+3. Write ``LBA_COUNT`` with the number of LBAs that the copy serves.
+4. Write ``COUNTER_WINDOW`` with the first page to be counted.
+5. Write ``JOURNAL_BASE_LO`` and ``_HI`` and ``JOURNAL_BEATS`` for the journal
+   buffer. ``JOURNAL_READ`` and ``JOURNAL_WRITE`` are both zero after reset.
+6. For each stream n, write ``RUN_START``\ n and then ``RUN_PAGES``\ n.
+7. Read back what you wrote. An OK read shows that the core has applied the
+   write.
+
+A register takes effect for requests accepted after the write was applied, so
+finish these steps before the compressor, the host command unit and garbage
+collection send requests.
+
+Running
+~~~~~~~
+
+Keep a next run waiting for every active stream.
+When bit n of ``RUN_STATUS`` [7:0] is clear, stream n has no run waiting, and
+its commits will end with status no page run once its current run ends.
+Write the next run then.
+
+Read ``JOURNAL_WRITE``, consume the beats up to it, skip the padding records
+(kind 0), and write ``JOURNAL_READ``.
+When the buffer is full, commits and relocations stop at their ports
+(``STATUS`` [4] and [5]) until you move ``JOURNAL_READ`` on.
+
+Read a page's live byte count by writing its index in the window to
+``COUNTER_INDEX`` and reading ``COUNTER_DATA``.
+``STATUS`` [3] tells you that some count stopped at 0 or at 65,535 and no longer
+matches the map.
+Change ``COUNTER_WINDOW`` only while commits and relocations are stopped, and
+then write every count of the new window.
+
+Core reset
+~~~~~~~~~~
+
+A core reset discards the cache with its changed segments, the open pages and
+the counters.
+Flush first whenever the DRAM still answers:
+
+1. Stop the compressor and garbage collection, and wait for the responses of
+   the requests that they have sent.
+2. Write ``CONTROL`` [0] and read ``STATUS`` until bit 1 (flush busy) is clear.
+3. Consume the journal up to ``JOURNAL_WRITE``.
+4. Save the 1,024 counts through ``COUNTER_INDEX`` and ``COUNTER_DATA``.
+5. Reset the core.
+6. Bring the copy up again as above, write the saved counts back, and give
+   every stream a new run. The partly used pages of the old runs stay closed.
+
+If the flush cannot run, the changed segments are lost.
+Rebuild the map table from the journal and the header records, and the counts
+from the map table, before you bring the copy up again.
+
+Hand-off
+--------
+
+=================== ==============================================================
+View                Contents
+=================== ==============================================================
+GDS                 The final layout, merged with the standard cells and macros
+LEF                 The abstract, with pins on their edges and layers, signals
+                    blocked on M1 to M7, and supply on M8 and M9
+Liberty             An extracted timing model for each corner (slow, fast, typical)
+Netlist             The final Verilog netlist, scan included
+SPEF                The parasitics extracted from the final layout
+SDC                 The constraints of the block, for the ``func`` and ``shift``
+                    modes
+Kit set-up          The script that builds the macro list from the installed kit
+                    without ``fakeram7_256x256``. Use it at your level too, so
+                    that both levels see the same macros
+Closure note        What was signed off, the figures, and every timing exception
+                    with its reason
+=================== ==============================================================
+
+The block's static IR drop was analyzed with the block fed at bumps on M9 over
+its own area, VDD and VSS alternating on a 35 um grid, and it takes the whole
+drop budget.
+If you feed it through a grid of your own instead, the two drops add, and the
+budget must be shared out between your level and the block.
+
+Status
+------
+
+What has been run and signed off so far, with its figures, is in the README.

@@ -1,0 +1,689 @@
+Buckthorn-L2P specification
+===========================
+
+Buckthorn-L2P (``l2p_engine``) is the logical-to-physical map engine of a
+transparent-compression SSD controller.
+It is one flat block on ASAP7 at 800 MHz, with about 50,000 instances and nine
+SRAM macros.
+What the block shows at its pins and registers is in the interface document.
+This document describes how it is built, and the requirements are in the
+Buckthorn-L2P block implementation specification.
+
+Data path
+---------
+
+The core is one pipeline shared by the three request ports, the fill returns,
+the flush walker and the replays of parked requests.
+Every request has an entry in the in-flight table from the cycle it leaves the
+port register until its response is queued.
+The table has ``INFLIGHT_ENTRIES`` entries, 32 in the first build.
+The requirements allow 24 to 48, and the count is set at the first synthesis to
+the value that comes nearest to 50,000 instances.
+
+===== ===================================================================================
+Stage Work
+===== ===================================================================================
+I0    Port registers (two-entry skid buffers) on each valid/ready port
+I1    Slot select: fill write, then the filled owner, then replays oldest first,
+      then flush walker, then the ports in round-robin order. In-flight allocation,
+      same-LBA search, range check, and the stream's location for a commit. Address
+      register of the SRAMs, and read of the set's valid and dirty bits.
+M0    Tag RAM and map bank read
+M1    Bank select, tag compare and entry select on the SRAM outputs, bypass from W
+M2    Hit: response, commit or relocation decision, new segment.
+      Miss or hazard: park the entry, issue the fill, take the victim.
+W     Segment write (and tag write for a fill), counter updates, journal record
+===== ===================================================================================
+
+A lookup accepted at edge 0 is in the port register after edge 0, in the SRAM
+address register after edge 1, is read at edge 2, compared and selected by edge
+3 and loaded into the response register at edge 4.
+Its response valid is sampled at edge 5, which is the latency of five cycles
+in the interface document.
+The sixth cycle that the requirements allow is not used, and no stage may be
+added to this path.
+
+Map cache
+~~~~~~~~~
+
+The cache holds 1,024 entries of 64 bits as 256 segments of four entries, direct
+mapped.
+LBA bits [1:0] select the entry in a segment, bits [9:2] are the set index and
+bits [31:10] the tag.
+Set bits [1:0] select one of four map banks (``fakeram7_64x256``), and bits [7:2]
+the row.
+The tag RAM (``fakeram7_256x32``) holds one word per set, [21:0] tag, and only a
+fill writes it.
+The valid and dirty bits of the 256 sets are flip-flops, so that a commit that
+hits marks its set dirty without a tag write, and a reset clears them at once.
+
+All four banks are read in M0 with the same row, and M1 selects the bank by set
+bits [1:0].
+A bank is single-ported, so a read in M0 cannot meet a write to the same bank.
+Slot select therefore holds a request in I1 when the operation in M2 will write
+its bank in the next cycle, and holds every request while a fill is in M2,
+because the fill also writes the tag RAM.
+
+Every write of a segment (in W, and by a fill) forwards the new segment, tag,
+valid and dirty bits to the requests of the same set in M1 and M2 and to the
+flush walker.
+The victim of a miss is taken at the end of M2, after forwarding, and the set's
+valid and dirty bits are cleared at the same time, so the old segment can never
+be written back twice or hit while its write is outstanding.
+The in-flight table orders requests by LBA, not by segment, so sequential
+commits to one segment keep their rate through this bypass.
+
+Parking, fills and replay
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A request parks in M2, leaves the pipeline and gives back its response credit
+in the cases below, each with the event that wakes it:
+
+============================================ =====================================
+Reason                                       Wakes when
+============================================ =====================================
+Miss, set not busy: issues the fill, owner   its fill is in I1 (it replays next)
+Set busy: a fill of the set is outstanding   that fill is written in W
+Miss with a dirty victim and the writeback   the writeback buffer frees
+buffer full, or own segment in that buffer
+============================================ =====================================
+
+A request that parks on the writeback buffer in the same cycle in which the
+buffer's write is answered wakes at once, since no later event would wake it.
+
+A miss whose set is not busy issues one AXI read with the entry index as its ID,
+marks its entry as the owner of the set, and moves a dirty victim into the
+writeback buffer.
+When the fill returns, it takes the next I1 slot and its owner takes the slot
+after it, ahead of every other replay, so the owner reaches M2 in the cycle in
+which the fill writes the bank and the tag in W and takes the new segment from
+the bypass.
+The owner is not parked by its own busy set.
+Requests that parked on the set wake when the fill is written.
+An owner without a response credit when its fill returns loses that place.
+The set is then free once the fill is written, and the owner may miss again.
+
+When a request parks in M2, every younger request of the same LBA in I1, M0 or
+M1 parks too, behind it.
+Without this, a younger request of the same LBA that was searched in I1 before
+the older one parked could reach M2 just after the fill and take effect first.
+
+A request that arrives at I1 while an older request of the same LBA is parked or
+waiting waits behind it, with a mask of the entries it waits for, and wakes
+when they have all left the table.
+A request whose same-LBA predecessors are all still in the pipeline goes on in
+pipeline order and takes their writes from the bypass, so repeated lookups of
+one LBA keep one lookup a cycle.
+
+The port registers keep the order in which requests were accepted.
+A request in a port register issues only when no older request of the same LBA
+waits in another port register, so acceptance order holds across ports even
+while one port is held.
+
+Replays take the I1 slot ahead of new requests, one a cycle, oldest first by an
+age matrix over the entries, so no parked request can be passed for ever.
+
+Each port keeps four in-flight entries of its own, and the other entries are
+shared, so a port whose responses are not taken cannot take the whole table.
+
+Commits and relocations together issue at most once in any two cycles.
+Each reserves room for its journal record when it issues, and gives it back if
+it ends without a record.
+
+Commit unit
+~~~~~~~~~~~
+
+In M2 a commit builds the new entry from the location that it was given in I1,
+and a relocation compares the entry with its expected location.
+A relocation that does not match is answered relocation rejected and changes
+nothing.
+An applied commit or relocation writes the merged segment and sets its set's
+dirty bit in W, sends up to four counter updates and one journal record, and
+queues its response.
+
+Packer
+~~~~~~
+
+The packer holds, for each of the eight streams, the open page, the pages left
+in the run, the fill point, the number of header records in the page, and the
+next run from the registers.
+It gives a commit its location in I1, so that the fill-point update of two
+back-to-back commits to one stream, spill included, is a one-cycle loop.
+
+Each commit writes its header record into the header RAM (``fakeram_256x64``):
+eight streams of 32 slots, used as a ring by each stream across pages.
+A group of four records, or the last part of a group when the page closes, is
+read from the RAM and sent as one beat.
+A stream's slot is written again only after the beat that holds it has been
+handed to the AXI manager.
+The RAM then takes one write and one read for every commit, which is its whole
+port at one commit every two cycles: the record is written in the cycle after
+the commit leaves I1, and group reads take every other cycle.
+
+Live-byte counters
+~~~~~~~~~~~~~~~~~~
+
+Two register files (``fakeregfile_128x64``) hold the counters of the even and
+of the odd pages of the window, four 16-bit counters to a word.
+A commit sends at most one debit and one credit to each file, since the two
+pages of a spill are consecutive.
+Each file runs one read-modify-write a cycle: read, then add with saturation and
+write under the lane mask in the next cycle.
+A result that has not been written yet is forwarded to the next update of the
+same counter.
+
+Journal
+~~~~~~~
+
+Records gather in a register of four.
+A full group goes to the AXI manager directly when the journal RAM
+(``fakeram7_128x64``) is empty, and into the RAM otherwise.
+Commits and relocations are held at the ports when the RAM cannot take another
+group.
+
+AXI manager
+~~~~~~~~~~~
+
+The manager has register slices on all five channels at the north pins.
+Writes from the writeback buffer, the packer and the journal share a write
+buffer of eight beats.
+Each beat keeps its data until its response is OKAY, and uses its buffer slot
+as its ID.
+Eight beats cover a write round trip of 24 cycles at the full commit rate, which
+needs about 0.33 beats a cycle for journal and header records.
+A failed beat is sent again, at most three times, and then reported to its
+source as failed, which sets the sticky error.
+
+Ring node
+~~~~~~~~~
+
+The ring side holds the flit pipeline of two registers, the copy of the
+registers with a valid bit for each word, and the write side of an
+asynchronous FIFO of four writes with Gray-coded pointers.
+The core sends every register word in turn through a second FIFO, with the
+number of writes that it has applied.
+The ring side marks a word valid only when that number equals the number of
+writes that it has queued.
+A reset of either domain clears both sides of both FIFOs and both counts, since
+each side also takes the other's reset through a synchronizer.
+
+Flush
+~~~~~
+
+A flush runs in three steps.
+Commits and relocations are held at their ports, and the flush waits until no
+commit or relocation is left in the in-flight table.
+The walker then passes every set through the pipeline.
+A valid dirty set is written back and marked clean, and a set that is not valid
+is skipped.
+Finally the packer closes every open page and sends the last group of each page
+with records, and the journal pads and sends its last beat.
+``STATUS`` [1] clears when every write of the flush has its response.
+
+Clocks, resets and modes
+------------------------
+
+======== ========= ======== ========= ===============================================
+Clock    Port      func     shift     Notes
+======== ========= ======== ========= ===============================================
+core     core_clk  1.25 ns  10 ns     DRAM controller's half-rate clock
+ring     ring_clk  10 ns    10 ns     Asynchronous to core_clk
+======== ========= ======== ========= ===============================================
+
+Each reset is synchronized in its own domain with an asynchronous assertion and
+a synchronous release, and every other register uses a synchronous reset,
+because the ASAP7 scan flip-flops have none.
+The core reset is the AND of ``core_rst_n`` and ``axi_rst_n``.
+The synchronized ``axi_rst_n`` gates the AXI valid outputs directly, so they fall
+as soon as the interconnect is reset.
+A reset from ``core_rst_n`` alone reaches the rest of the core only after the
+AXI manager has quiesced, as the interface document describes under Resets, or
+after 4,096 cycles.
+A reset from ``axi_rst_n`` skips the quiesce.
+
+The reset synchronizers are built from ``DFFASRHQNx1``, the kit's flip-flop with
+an asynchronous set and clear.
+It has no scan version, so they stay out of the scan chains.
+
+Memories
+--------
+
+The block holds nine SRAM macros of five kinds from the kit's set of fake RAMs.
+
+====================== ====================== ===== ============ ============== ========== ===============
+Use                    Macro                  Count Words x bits Size (um)      Area (um2) Unit
+====================== ====================== ===== ============ ============== ========== ===============
+Map banks              ``fakeram7_64x256``    4     64 x 256     33.25 x 46.80  6,224      map_cache
+Tags                   ``fakeram7_256x32``    1     256 x 32     8.36 x 42.00   351        map_cache
+Live-byte counters     ``fakeregfile_128x64`` 2     128 x 64     8.36 x 33.60   562        live_counters
+Header records         ``fakeram_256x64``     1     256 x 64     16.72 x 42.00  702        packer
+Journal                ``fakeram7_128x64``    1     128 x 64     16.72 x 21.60  361        journal
+All                                           9                                 8,201
+====================== ====================== ===== ============ ============== ========== ===============
+
+The sizes follow from the data.
+The 256 segments of 256 bits, spread over four banks, give 64 rows a bank.
+The 1,024 counters of 16 bits fill 256 words of 64 bits, half in each register
+file.
+Eight streams of 32 header slots fill the 256 words of the header RAM, and the
+journal RAM holds 128 records, which is 32 beats.
+
+Every macro has its signal pins on M4 along one vertical edge (west in
+orientation N, east in FN) and its supply as horizontal M4 stripes across its
+whole area.
+It blocks M1 to M4 only, so signals and the M5 straps pass over it.
+A map bank has no write mask, so every write carries a whole segment.
+A register file has a bit mask, which the counter wrapper uses to write one
+16-bit counter, and separate read and write clocks, both on ``core_clk``.
+
+The installed platform still lists ``fakeram7_256x256``, the shape that the
+memory release withdraws.
+A build script reads the installed platform's macro views, leaves that shape
+out, and writes the macro list that synthesis and layout use.
+It changes nothing else, and it stops with an error when it does not find the
+shape, since the kit is then not the one the list was made for.
+
+The kit gives every macro a typical view only (0.7 V, 25 C), with 218 ps from
+clock to output, 50 ps of setup and a shortest period of 157 ps.
+Sign-off uses that view at every corner with a derate of 10%.
+Every figure that rests on SRAM timing, in this document and in the run records,
+is therefore an estimate.
+The kit has no simulation model of ``fakeram7_64x256`` or ``fakeram7_128x64``,
+and its register-file model lacks the LEF's pins, so the project keeps its own
+simulation model of each of the five kinds.
+
+Every SRAM powers up with unknown contents.
+The cache needs no clearing, because its valid and dirty bits are flip-flops.
+The two register files are cleared by a walk of their 128 words after a core
+reset, which ``STATUS`` [0] shows, and the request ports stay not ready until it
+ends.
+The header and journal RAMs are always written before they are read.
+
+Floorplan
+---------
+
+Size
+~~~~
+
+Utilization is the area of the standard cells plus the macros, over the core
+area.
+Every flip-flop is counted at the area of the scan flip-flop ``SDFHx1``
+(0.36 um2, a quarter more than ``DFFHQNx1``), because scan is inserted after
+the floorplan and the figure would otherwise jump at that step.
+The first estimate is 6,300 um2 of cells.
+With the 8,201 um2 of macros above and 53% utilization, the core needs
+(6,300 + 8,201) / 0.53 = 27,360 um2, which at 1.6:1 is 209.2 x 130.8 um.
+On the grid of placement sites (0.054 um) and rows (0.27 um) the core is
+209.20 x 130.68 um, 3,874 sites by 484 rows.
+It starts 2.16 um inside the die, a multiple of both the row height and the M4
+pitch, so that a macro flush with a core edge has its M4 pins on track.
+The outline is derived again in the same way from the first synthesized
+netlist, and it is fixed at RTL freeze.
+
+From north to south the core holds a band of about 15 um for the AXI register
+slices, the row of map banks (46.80 um), and about 69 um for the rest.
+The bank row takes 4 x 33.25 + 2 x 22 = 177 um with its two channels of 22 um.
+Each channel keeps 22 - 2 x 2.16 = 17.7 um of rows between the halos.
+With the tag RAM (8.36 um) at the east edge, about 24 um remain between bank 3
+and the tag RAM, more than the 14 um of rows and two halos that they need.
+In the south part the tallest macro (42 um) leaves about 27 um of rows under
+the bank row.
+
+Macros
+~~~~~~
+
+=========================== =========== ==============================================
+Macro                       Orientation Place
+=========================== =========== ==============================================
+Bank 0                      FN          West edge of the row, pins east
+Bank 1                      N           East of channel A, pins west
+Bank 2                      FN          Back to back with bank 1, pins east
+Bank 3                      N           East of channel B, pins west
+Tag RAM                     N           East edge, top aligned with the row, pins west
+Counter file, even pages    FN          South edge, west of the middle, pins east
+Counter file, odd pages     N           South edge, east of the middle, pins west
+Journal RAM                 FN          South edge, 22 um west of the counters
+Header RAM                  N           South edge, 22 um east of the counters
+=========================== =========== ==============================================
+
+The row stands directly under the AXI band, with its lower edge on the 2.16 um
+grid where the rows meet the M4 tracks of the macro pins.
+Channel A lies between banks 0 and 1, and channel B between banks 2 and 3.
+Each channel holds its pair's bank select and write-data fan-out.
+The select between the two channels lies below the row, between them, and the
+tag compare lies between bank 3 and the tag RAM.
+The counter files face each other across a channel of 20 um at the middle of
+the south edge, with the commit unit above them.
+The header RAM lies east of them next to the packer, and the journal RAM west
+of them.
+
+Every macro lies flush with the core edge or with another macro's back, and
+wherever rows lie beside it there are at least 14 um of them, so that no row
+beside a macro is too short to place and tap.
+It is placed in orientation N or FN only, which keeps its M4 pins on a vertical
+edge with the clock pin at the north end.
+Every macro has a halo of 2.16 um at its east and west sides and 1.08 um at its
+north and south sides, in which no cell is placed, so that the router reaches
+its pins and the core grid stays off its pin edge.
+Tap cells go into every row, including the short rows beside macros, and no
+cell lies more than 30 um from a tap.
+
+Logic
+~~~~~
+
+The units are placed by the placer, with the macros and pins fixed as above.
+The data flow puts them in these regions:
+
+- the AXI register slices in the north band, under the ``m_axi_*`` pins
+- the in-flight table and intake in the east half below the row, next to the
+  commit and lookup pins
+- the packer west of the header RAM, facing its pins
+- the live-byte counters and the commit unit in the middle of the south part
+- the journal west of the counters, beside its RAM
+- the ring node, the reset synchronizers and the scan ports along the west edge,
+  below bank 0
+
+Pins
+~~~~
+
+================ ========================================== ====== ===================================
+Edge             Ports                                      Pins   Span
+================ ========================================== ====== ===================================
+North            ``m_axi_*``                                663    whole edge
+East             ``commit_*``, ``lookup_*``                 219    below the bank row
+South            ``relocation_*``                           143    east of the header RAM
+South, west end  ``core_clk``                               1      south-west corner
+West             ``ring_*``, ``*_rst_n``, ``scan_*``        87     below bank 0
+================ ========================================== ====== ===================================
+
+Pins on the north and south edges are on M5, and pins on the east and west edges
+on M4, each on its track grid and spread evenly over its span.
+The north edge is the densest, with a pin about every 0.32 um.
+Its write and read data bits alternate, with each byte's strobe beside it, and
+the address, response and handshake pins lie at its east end, towards the
+pipeline.
+
+Signals route on M1 to M7, and M8 and M9 carry only power.
+Signals cross the macros on M5 to M7.
+
+Clock tree
+----------
+
+``core_clk`` enters at the south-west corner, under the clock divider of the
+neighboring block.
+The tree builder builds the whole tree from that pin with a skew bound.
+It takes the clock wires' RC from M5, uses buffers of the ``BUFx12`` class, and
+keeps the non-default rule on the root nets.
+The farthest sinks are the AXI slices and the east port registers, about
+340 um from the pin along the wires, together with the bank clock pins at the
+north end of each bank.
+
+The SRAM clock pins are disconnected before the tree is built and joined to the
+register tree afterwards, each to the nearest ungated leaf net of its clock.
+The builder would otherwise put the macros on a tree of their own, clocked well
+ahead of the registers.
+The integrated clock gates (``ICGx1`` class, behind the clock-gate wrapper) are
+balanced by the builder like any other branch.
+A hand-placed trunk is tried only if this tree misses the insertion cap,
+because a trunk leaves gated branches unbalanced.
+
+At the slow corner, insertion delay must be 350 ps or less and skew 80 ps or
+less, both measured over the registers and the SRAM clock pins.
+The cap balances the block against the DRAM controller, which shares the clock.
+A first estimate of the tree is about 300 ps, which leaves 50 ps.
+If the tree misses the cap with LVT buffers, SLVT clock buffers are the
+reserve.
+They are about 1% of the cells and count toward the SLVT share.
+Sign-off also asks for a clock-pin slew of 60 ps or less at the typical corner.
+
+``ring_clk`` has its own small tree near the west edge, which reaches the ring
+node's flip-flops and chain 7.
+It has no cap of its own beyond sign-off's clock checks, since its port paths
+have 4.5 ns.
+
+Power grid and IR drop
+----------------------
+
+========= ============ =====================================================
+Layer     Direction    Use
+========= ============ =====================================================
+M1, M2    horizontal   Rails along the rows
+M5        vertical     Straps, tied to the rails and to the macros' M4 stripes
+M6        horizontal   Straps
+M7        vertical     Straps
+M8        horizontal   Mesh
+M9        vertical     Mesh, fed at the bumps
+========= ============ =====================================================
+
+The IR analysis feeds each supply at its package bumps on M9.
+VDD and VSS bumps alternate on a 35 um grid, so each supply's bumps are 50 um
+apart along the diagonals.
+On the first outline that is six columns and four rows, 12 bumps of each
+supply.
+Each bump is modelled as the set of points on its supply's M9 straps under a
+pad of 16 um.
+The M9 straps are also the block's supply pins.
+
+Static drop must be 3% of the supply or less on each of VDD and VSS, which is
+21 mV at 0.7 V.
+The block is signed off as a single level, so the whole 3% is this block's,
+with no share left for a level above it.
+The analysis takes the cells' power from the sustained workload at 800 MHz and
+adds an estimated power to each macro:
+
+====================== ========= =========
+Macro                  Each      Total
+====================== ========= =========
+``fakeram7_64x256``    3.0 mW    12.0 mW
+``fakeram7_256x32``    1.0 mW    1.0 mW
+``fakeregfile_128x64`` 1.2 mW    2.4 mW
+``fakeram_256x64``     1.5 mW    1.5 mW
+``fakeram7_128x64``    1.2 mW    1.2 mW
+All                              18.1 mW
+====================== ========= =========
+
+The technology LEF gives M8 and M9 no resistance, so the layout tool's own drop
+analysis cannot run on this grid.
+The drop is judged by sign-off, which uses the kit's resistances.
+
+Scan and test
+-------------
+
+The block has full scan with eight chains.
+Chain 7 holds the flip-flops of the ring domain and shifts on ``ring_clk``.
+Chains 0 to 6 hold the core flip-flops, balanced by length, and shift on
+``core_clk``.
+Both clocks shift at 100 MHz.
+
+The RTL has no scan logic other than the test enable of the clock gates, which
+is ``scan_en``, so every gated clock runs during shift.
+The flow replaces each flip-flop with ``SDFH``, the kit's scan flip-flop, after
+the floorplan, adds ``scan_in`` and ``scan_out``, and stitches the chains by
+location after global placement.
+Each chain runs through its own band of the core, east and back, so that it
+starts and ends near the scan pins on the west edge.
+``SDFH`` has only a QN output, so every chain inverts.
+A chain of odd length returns the complement of what was shifted in.
+
+No chain ends on the first stage of a synchronizer, because that stage's output
+is not yet synchronized and ``scan_out`` would carry it out of the block.
+The reset synchronizers are not scanned.
+In the functional mode ``scan_en`` is held low.
+
+Timing budgets
+--------------
+
+Modes and corners
+~~~~~~~~~~~~~~~~~
+
+The block is timed in two modes.
+In ``func`` the clocks run as in the table under Clocks, resets and modes, and
+``scan_en`` is held at 0.
+In ``shift`` both clocks run at 10 ns and ``scan_en`` is held at 1.
+Uncertainty is 40 ps for setup and 8 ps for hold on every clock.
+Setup and hold must be met in both modes at the slow corner (SS, 0.63 V, 100 C,
+maximum RC) and at the fast corner (FF, minimum RC), with 5% OCV derates on
+cells and nets.
+
+Crossings between the clocks, and the asynchronous reset inputs, are bounded by
+``set_max_delay -ignore_clock_latency`` of 1.25 ns with the hold check removed,
+in both modes.
+The bound stays at 1.25 ns in ``shift``, where the core period is 10 ns.
+The crossings are the two asynchronous FIFOs of the ring node, whose Gray-coded
+pointers pass through two-flop synchronizers, and the inputs of the reset
+synchronizers.
+
+Ports
+~~~~~
+
+Every port has a register next to its pin, input or output, so the path inside
+the block is one register, a port buffer and a short wire.
+The AXI valid outputs add the AND gate of the synchronized ``axi_rst_n``.
+The budget outside is the input or output delay.
+The budget inside is what is left of the period after it and the setup
+uncertainty.
+Both count from the mean clock arrival at the registers, so a port register
+whose clock arrives away from the mean spends the difference from the budget
+inside.
+
+================================ ========= ================== ==================
+Ports                            Clock     Outside            Inside
+================================ ========= ================== ==================
+``m_axi_*``                      core_clk  680 ps             530 ps
+``commit_*``, ``lookup_*``       core_clk  500 ps             710 ps
+``relocation_*``                 core_clk  560 ps             650 ps
+``ring_in_*``, ``ring_out_*``    ring_clk  4.5 ns             5.46 ns
+``scan_*`` in ``func``           its chain half the period    585 ps (core_clk),
+                                                              4.96 ns (ring_clk)
+``scan_*`` in ``shift``          its chain 5 ns               4.96 ns
+================================ ========= ================== ==================
+
+For example, an AXI output has 1,250 - 680 - 40 = 530 ps from the mean clock
+arrival to the pin.
+The requirements give the scan ports no budget, so they take half the period of
+their chain's clock, a choice of this project.
+Every input is driven by ``BUFx2_ASAP7_75t_L`` and every output drives 5 fF.
+
+Lookup read cycle
+~~~~~~~~~~~~~~~~~
+
+The lookup path has no spare stage, so the SRAM read, bank select, tag compare,
+W bypass and entry select share M1, from the SRAM clock to the M2 register.
+
+========================================================= ============
+Item                                                      ps
+========================================================= ============
+Period                                                    1,250
+Setup uncertainty                                         -40
+SRAM clock to output, 218 ps with the 10% derate          -240
+Skew between the SRAM clock pin and the M2 register       -80
+Left for logic, wires and the M2 register's setup         890
+========================================================= ============
+
+The 890 ps (an estimate, as it rests on the SRAM view) hold a 2:1 select in
+each channel, about 50 um of wire from each channel to the select between them,
+a second 2:1 select, the W bypass select, and the entry select.
+The 22-bit tag compare on the tag RAM output and the set's valid bit runs beside
+them and feeds only the M2 decision.
+The margin is in the wires, which is why the banks form one row with their
+selects in the channels.
+
+Other loops
+~~~~~~~~~~~
+
+The fill-point update of back-to-back commits to one stream, spill included, is
+a one-cycle loop in I1.
+It adds the length to the fill point, compares the sum with 1,024, and selects
+the next page or the next run, all inside the packer's registers.
+The counter read-modify-write reads a register file in one cycle and adds,
+saturates and writes in the next.
+Its forwarding path covers the one result not yet written, so the add never
+waits for the SRAM.
+
+Sign-off
+--------
+
+There is one level, ``l2p_engine``, signed off with the installed ``signoff``
+command against the limits of this specification.
+The block has no hardened sub-block, so the check of flat timing across a
+hierarchy does not apply.
+Sign-off runs the testbench on RTL and netlists, coverage and mutants,
+equivalence, clock-domain crossings, timing in both modes at both corners,
+electrical rules, placement, routing, the power grid, static IR drop, DRC and
+LVS.
+For ASAP7, DRC and LVS may show no class of error beyond a stock block's.
+
+The project's own scripts check the rest:
+
+=============================== ===============================================================
+Check                           Pass condition
+=============================== ===============================================================
+Scan shift                      On the final netlist, a pattern shifted through each of the
+                                eight chains at the shift clock comes out after the chain's
+                                length, complemented when the length is odd
+Four-state reset                In a short four-state simulation from unknown state, no
+                                valid, ready or ``m_axi_wlast`` output is unknown after reset
+Insertion delay and skew        Within the caps under Clock tree
+SLVT share                      SLVT cells are at most 25% of the cells
+Withdrawn shape                 No ``fakeram7_256x256`` in the netlist or the GDS
+Utilization                     Measured as under Floorplan, within two points of the
+                                floorplan's figure once the outline is fixed
+Floorplan                       Pin sides, macro orientation, keep-outs and halos, eight
+                                chains, and no signal above M7, on the placed design
+=============================== ===============================================================
+
+Hit latency and the sustained rates are goals that sign-off reads from the
+testbench's figures.
+CI runs the lock, design and bench checks, the flow through global placement
+with the early sign-off on the placed design and the floorplan check, and the
+equivalence of that netlist with the RTL.
+Until a whole run passes, every miss stands in the pending list with its
+figure.
+
+Verification
+------------
+
+The reference model and the self-checking testbench are written from the
+interface document alone, not from the RTL.
+The model predicts each response, the map segments, header records and
+journal beats written to DRAM, the counters and the register values.
+The testbench drives the three request ports and the ring, models the DRAM with
+read and write latencies of 40 and 24 cycles by default and with injected
+errors, and checks every protocol rule of the interface document at the pins.
+
+============ ==========================================================================
+Run          Contents
+============ ==========================================================================
+workload     Sustained lookup phase and commit phase on hits. Prints the worst hit
+             latency and the cycles per lookup and per commit, and gives the activity
+             for power
+interlock    Requests that meet on one set around fills, writebacks and bank writes
+order        Same-LBA requests across the three ports, held port registers and replays
+headers      Page closes, spills, the last page of a run, header groups and page runs
+errors       Failed reads and writes, retries, the sticky error and status precedence
+resets       Each reset alone in mid-traffic, and an access in the first cycle after it
+ring         Ring packets, retries, full queue, shadow validity after writes and resets
+flush        Flush with commits in flight, dirty sets, open pages and a journal tail
+counters     Debits, credits, spills, saturation, the window and ring access
+random       Random traffic on all ports with held responses and a small journal
+============ ==========================================================================
+
+The workload run prints ``FIGURE hit_latency_cycles``, the worst hit latency in
+its lookup phase, and ``FIGURE lookup_cycles_per_op`` and
+``FIGURE commit_cycles_per_op``.
+The limits hold them to 6, 1.0 and 2.0.
+The design gives five cycles of hit latency, one lookup a cycle and one commit
+every two cycles.
+
+Before the RTL of the in-flight table and the map cache, two Murphi models
+check their ordering, fill, writeback and replay rules at the smallest size at
+which requests collide, three in-flight entries with two LBAs in one set.
+The message model lets DRAM reorder reads and writes and includes failed reads
+and writes, the retries and the sticky error.
+The pipeline model follows I1 to W cycle by cycle with the bypass, the I1 hold
+and parking.
+Both check ownership of each set, the data that every request reads, the order
+of requests of one LBA, and deadlock.
+Their sizes, their properties and what they leave out are in the protocol
+models document.
+``make model`` runs them outside CI.
