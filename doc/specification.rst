@@ -27,8 +27,8 @@ I0    Port registers (two-entry skid buffers) on each valid/ready port
 I1    Slot select: fill write, then the filled owner, then replays oldest first,
       then flush walker, then the ports in round-robin order. In-flight allocation,
       same-LBA search, range check, and the stream's location for a commit. Address
-      register of the SRAMs, and read of the set's valid and dirty bits.
-M0    Tag RAM and map bank read
+      register of the SRAMs.
+M0    Tag RAM and map bank read, and read of the set's valid and dirty bits
 M1    Bank select, tag compare and entry select on the SRAM outputs, bypass from W
 M2    Hit: response, commit or relocation decision, new segment.
       Miss or hazard: park the entry, issue the fill, take the victim.
@@ -54,8 +54,11 @@ Set bits [1:0] select one of four map banks (``fakeram7_64x256``), and bits [7:2
 the row.
 The tag RAM (``fakeram7_256x32``) holds one word per set, [21:0] tag, and only a
 fill writes it.
-The valid and dirty bits of the 256 sets are flip-flops, so that a commit that
-hits marks its set dirty without a tag write, and a reset clears them at once.
+The valid and dirty bits of the 256 sets are flip-flops.
+A commit that hits marks its set dirty without a tag write, and a reset clears
+them at once.
+They are read in M0 from the same address register as the SRAMs, not in I1,
+because a W write in the same cycle as I1 would otherwise be missed.
 
 All four banks are read in M0 with the same row, and M1 selects the bank by set
 bits [1:0].
@@ -126,7 +129,8 @@ age matrix over the entries, so no parked request can be passed for ever.
 Each port keeps four in-flight entries of its own, and the other entries are
 shared, so a port whose responses are not taken cannot take the whole table.
 
-Commits and relocations together issue at most once in any two cycles.
+Commits and relocations together issue from the ports at most once in any two
+cycles; replays are not counted.
 Each reserves room for its journal record when it issues, and gives it back if
 it ends without a record.
 
@@ -214,8 +218,9 @@ A flush runs in three steps.
 Commits and relocations are held at their ports, and the flush waits until no
 commit or relocation is left in the in-flight table.
 The walker then passes every set through the pipeline.
-A valid dirty set is written back and marked clean, and a set that is not valid
-is skipped.
+A valid dirty set is written back and marked clean, and a set that is not valid,
+or whose fill is outstanding, is skipped.
+The walker waits in M2 for a free writeback buffer.
 Finally the packer closes every open page and sends the last group of each page
 with records, and the journal pads and sends its last beat.
 ``STATUS`` [1] clears when every write of the flush has its response.
