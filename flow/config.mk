@@ -1,0 +1,78 @@
+# l2p_engine layout settings
+
+export DESIGN_NAME = l2p_engine
+export DESIGN_NICKNAME = l2p_engine
+export PLATFORM = asap7
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
+PROJECT_BUILD ?= $(PROJECT_ROOT)/build
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES = $(PROJECT_BUILD)/l2p_engine/synth/l2p_engine.v
+export SDC_FILE = $(PROJECT_ROOT)/constraints/l2p_engine_flow.sdc
+export FLOW_SDC = $(SDC_FILE)
+
+# Libraries
+# Two corners, so that repair sees setup at SS and hold at FF. The flops and the tie, tap and fill
+# cells come from the first threshold named.
+export ASAP7_USE_VT ?= LVT RVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# SRAM macros, from the list without the withdrawn shape
+MACRO_LIST ?= $(PROJECT_BUILD)/macros/macros.mk
+include $(MACRO_LIST)
+export ADDITIONAL_LEFS = $(MACRO_LEFS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+# The register files have no layout in the kit, so the GDS merge must accept them empty.
+export GDS_ALLOW_EMPTY = fake.*
+
+# Outline
+# Utilization counts standard cells at scan-flop area plus macros, over the core area.
+#   macros (LEF outlines): 4 x 33.25 x 46.80 + 8.36 x 42.00 + 2 x 8.36 x 33.60
+#                          + 16.72 x 42.00 + 16.72 x 21.60 = 8,200.7 um2
+#   cells (first full synthesis): 9,991 um2, with 18,566 DFFHQN flops
+#   scan flops: 18,566 x (0.3645 - 0.2916) = 1,353 um2 more, so 11,345 um2
+#   core at 53%: (8,200.7 + 11,345) / 0.53 = 36,879 um2
+#   at 1.6:1: width sqrt(36,879 x 1.6) = 242.9 um, height 151.8 um
+#   on the grid: 4,498 sites of 0.054 um by 562 rows of 0.27 um = 242.892 x 151.74 um (53.0%)
+# The core starts 2.16 um in from the die, so that a macro flush with a core edge has its M4 pins on
+# track (2.16 um is a multiple of both the row height and the M4 pitch).
+export CORE_AREA = 2.16 2.16 245.052 153.9
+export DIE_AREA = 0 0 247.212 156.06
+
+# Floorplan hooks
+# Macros and pins are placed together by query, before the taps and the grid. With the footprint hook
+# set, the stock pin placer leaves the pins where they are.
+export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+
+# Routing layers
+# M8 and M9 carry only power.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# Clock tree
+# Port budgets follow the tree, so timing is repaired in the post-CTS hook once the
+# constraints have been read again against the built tree.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# Hold is repaired to 10 ps, because sign-off times each corner alone while the flow loads both at once.
+export HOLD_SLACK_MARGIN = 10
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_rc.tcl
+
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,164 @@
+# Layout flow of l2p_engine
+
+FLOW_MK_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_DEFAULT_GOAL := $(.DEFAULT_GOAL)
+ifndef TOOLS_DIR
+include $(FLOW_MK_DIR)/../tools/tools.mk
+endif
+
+FLOW_HOME ?= /opt/orfs/flow
+DESIGN_TOP ?= l2p_engine
+BUILD_DIR ?= build
+FLOW_BUILD = $(BUILD_DIR)/$(DESIGN_TOP)
+STAMP_DIR = $(FLOW_BUILD)/stamps
+SYNTH_DIR = $(FLOW_BUILD)/synth
+DEF_DIR = $(FLOW_BUILD)/def
+MACRO_DIR = $(BUILD_DIR)/macros
+ORFS_WORK = $(abspath $(FLOW_BUILD)/orfs)
+ORFS_RESULTS = $(ORFS_WORK)/results/asap7/$(DESIGN_TOP)/base
+FLOW_SETTINGS = $(FLOW_MK_DIR)/config.mk
+
+# Sources, as design.json lists them
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_INCLUDE ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["inc"]))')
+SYNTH_SDC = constraints/$(DESIGN_TOP)_func.sdc
+CONSTRAINTS = $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
+
+# Cells the layout steps may not choose: flops without a scan twin, latches, clock gates, and the kit's
+# crowded cells. Make passes this on the command line, because the platform overwrites the setting.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* SDFL* ICG*
+
+# The words that decide a stage's result besides its files
+ORFS_WORDS = $(PNR_EXE) $(TOOL_THREADS) $(FLOW_DONT_USE)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(FLOW_SETTINGS)) \
+  WORK_HOME=$(ORFS_WORK) PROJECT_BUILD=$(abspath $(BUILD_DIR)) NUM_CORES=$(TOOL_THREADS) \
+  DONT_USE_CELLS='$(FLOW_DONT_USE)' $(PNR_ORFS_ARGS)
+
+# Write the DEF of each named stage beside its database
+define write_stage_defs
+	@mkdir -p $(DEF_DIR)
+	@for stage in $(1); do \
+	  echo "flow: writing $(DEF_DIR)/$$stage.def"; \
+	  STAGE_ODB=$(ORFS_RESULTS)/$$stage.odb STAGE_DEF=$(DEF_DIR)/$$stage.def STAGE_NETLIST=$(2) \
+	    $(call pnr_script,$(FLOW_MK_DIR)/write_def.tcl) > $(DEF_DIR)/$$stage.log 2>&1 \
+	    || { tail -20 $(DEF_DIR)/$$stage.log; exit 1; }; \
+	done
+endef
+
+# Hash the files and words given into a stage's input stamp
+# A stage reruns when the content of its inputs changes, not their dates. The stamp is rewritten only
+# when the hash differs, and the stage depends on the stamp alone.
+define stage_inputs
+$(STAMP_DIR)/$(1).inputs: FORCE $(if $(3),| $(STAMP_DIR)/$(3).done)
+	@mkdir -p $$(@D)
+	@{ sha256sum $$(sort $(2)) | sed 's/ .*//'; echo '$$(subst ',,$$(strip $(4)))'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: $(1) inputs changed"; fi
+endef
+
+.PHONY: FORCE synth floorplan place cts route final macro-list check-withdrawn check-floorplan check-cases equiv
+FORCE:
+
+# Macro list without the withdrawn shape
+macro-list: $(MACRO_DIR)/macros.mk
+$(MACRO_DIR)/macros.mk: scripts/macro_list.tcl
+	tclsh scripts/macro_list.tcl $(FLOW_HOME)/platforms/asap7 $(MACRO_DIR)
+-include $(MACRO_DIR)/macros.mk
+
+# Synthesis
+SYNTH_INPUTS = $(RTL_FILES) $(SYNTH_SCRIPTS) $(SYNTH_SDC) constraints/$(DESIGN_TOP).sdc /opt/signoff/sdc.tcl $(MACRO_DIR)/macros.mk
+$(eval $(call stage_inputs,synth,$(SYNTH_INPUTS),,$(RTL_INCLUDE) $(SYNTH_WORDS)))
+synth: $(STAMP_DIR)/synth.done
+$(STAMP_DIR)/synth.done: $(STAMP_DIR)/synth.inputs
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	@echo "flow: synthesizing $(DESIGN_TOP)"
+	@$(call synth_command,$(SYNTH_DIR),$(SYNTH_SDC),$(RTL_FILES),$(RTL_INCLUDE))
+	tclsh scripts/check_withdrawn_macro.tcl $(SYNTH_DIR)/$(DESIGN_TOP).v
+	touch $@
+
+# Floorplan: macros, pins, taps, power grid and the scan flop swap
+FLOORPLAN_INPUTS = $(SYNTH_DIR)/$(DESIGN_TOP).v $(CONSTRAINTS) $(FLOW_SETTINGS) $(MACRO_DIR)/macros.mk \
+  $(FLOW_MK_DIR)/floorplan.tcl $(FLOW_MK_DIR)/pdn.tcl $(FLOW_MK_DIR)/scan_swap.tcl
+$(eval $(call stage_inputs,floorplan,$(FLOORPLAN_INPUTS),synth,$(ORFS_WORDS)))
+floorplan: $(STAMP_DIR)/floorplan.done
+$(STAMP_DIR)/floorplan.done: $(STAMP_DIR)/floorplan.inputs
+	mkdir -p $(ORFS_RESULTS)
+	cp $(SYNTH_DIR)/$(DESIGN_TOP).v $(ORFS_RESULTS)/1_2_yosys.v
+	echo "source $(abspath constraints/$(DESIGN_TOP)_flow.sdc)" > $(ORFS_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+	$(call write_stage_defs,2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn)
+	touch $@
+
+# Placement through global placement, with the scan chains stitched by location
+PLACE_INPUTS = $(ORFS_RESULTS)/2_floorplan.odb $(ORFS_RESULTS)/2_floorplan.sdc $(FLOW_SETTINGS) \
+  $(FLOW_MK_DIR)/scan_stitch.tcl $(FLOW_MK_DIR)/clock_trace.tcl
+$(eval $(call stage_inputs,place,$(PLACE_INPUTS),floorplan,$(ORFS_WORDS)))
+place: $(STAMP_DIR)/place.done
+$(STAMP_DIR)/place.done: $(STAMP_DIR)/place.inputs
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call write_stage_defs,3_3_place_gp,$(abspath $(FLOW_BUILD))/placed.v)
+	cp $(DEF_DIR)/3_3_place_gp.def $(FLOW_BUILD)/placed.def
+	touch $@
+
+# Clock tree, after legal placement
+CTS_INPUTS = $(ORFS_RESULTS)/3_3_place_gp.odb $(FLOW_SETTINGS) $(FLOW_MK_DIR)/cts_pre.tcl \
+  $(FLOW_MK_DIR)/cts_post.tcl $(FLOW_MK_DIR)/clock_trace.tcl $(CONSTRAINTS)
+$(eval $(call stage_inputs,cts,$(CTS_INPUTS),place,$(ORFS_WORDS) $(PNR_CTS_ARGS)))
+cts: $(STAMP_DIR)/cts.done
+$(STAMP_DIR)/cts.done: $(STAMP_DIR)/cts.inputs
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts
+	$(call write_stage_defs,3_4_place_resized 3_5_place_dp 4_1_cts)
+	touch $@
+
+# Routing
+ROUTE_INPUTS = $(ORFS_RESULTS)/4_cts.odb $(FLOW_SETTINGS)
+$(eval $(call stage_inputs,route,$(ROUTE_INPUTS),cts,$(ORFS_WORDS)))
+route: $(STAMP_DIR)/route.done
+$(STAMP_DIR)/route.done: $(STAMP_DIR)/route.inputs
+	$(ORFS) do-route
+	$(call write_stage_defs,5_1_grt 5_2_route 5_3_fillcell)
+	touch $@
+
+# Final database, GDS and reports
+FINAL_INPUTS = $(ORFS_RESULTS)/5_route.odb $(FLOW_SETTINGS) $(FLOW_MK_DIR)/final_rc.tcl
+$(eval $(call stage_inputs,final,$(FINAL_INPUTS),route,$(ORFS_WORDS)))
+final: $(STAMP_DIR)/final.done
+$(STAMP_DIR)/final.done: $(STAMP_DIR)/final.inputs
+	$(ORFS) do-finish do-gds
+	mkdir -p $(FLOW_BUILD)/final
+	$(call write_stage_defs,6_final,$(abspath $(FLOW_BUILD))/final/$(DESIGN_TOP).v)
+	cp $(DEF_DIR)/6_final.def $(FLOW_BUILD)/final/$(DESIGN_TOP).def
+	cp $(ORFS_RESULTS)/6_final.gds $(FLOW_BUILD)/final/$(DESIGN_TOP).gds
+	tclsh scripts/check_withdrawn_macro.tcl $(FLOW_BUILD)/final/$(DESIGN_TOP).v $(FLOW_BUILD)/final/$(DESIGN_TOP).gds
+	touch $@
+
+# Checks of the flow's own results
+check-withdrawn: $(STAMP_DIR)/place.done
+	tclsh scripts/check_withdrawn_macro.tcl $(SYNTH_DIR)/$(DESIGN_TOP).v $(FLOW_BUILD)/placed.v \
+	  $(wildcard $(FLOW_BUILD)/final/$(DESIGN_TOP).gds)
+
+PLATFORM_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+CHECK_LEFS = $(PLATFORM_LEF_DIR)/asap7_tech_1x_201209.lef $(PLATFORM_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(MACRO_LEFS)
+
+check-floorplan: $(STAMP_DIR)/place.done
+	CHECK_DEF=$(FLOW_BUILD)/placed.def CHECK_SETTINGS=$(FLOW_SETTINGS) CHECK_LEFS='$(CHECK_LEFS)' \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# Equivalence of the RTL and the netlist after global placement, with the chains stitched
+equiv: $(STAMP_DIR)/place.done
+	$(call equiv_command,$(FLOW_BUILD)/equiv,$(abspath $(FLOW_BUILD))/placed.v,$(abspath $(SYNTH_DIR))/stages,$(RTL_FILES),$(RTL_INCLUDE))
+
+# The checks must fail on the faulty inputs kept for them
+check-cases:
+	@if tclsh scripts/check_withdrawn_macro.tcl tests/cases/withdrawn_macro.v; then \
+	  echo "check-cases: the withdrawn-shape check passed a netlist that holds the shape"; exit 1; \
+	else echo "check-cases: the withdrawn-shape check fails on tests/cases/withdrawn_macro.v, as it must"; fi
+	@if CHECK_DEF=tests/cases/bad_floorplan.def CHECK_SETTINGS=$(FLOW_SETTINGS) CHECK_LEFS='$(CHECK_LEFS)' \
+	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD_DIR)/check_cases_floorplan.log 2>&1; then \
+	  echo "check-cases: the floorplan check passed tests/cases/bad_floorplan.def"; exit 1; \
+	else grep -c FAIL $(BUILD_DIR)/check_cases_floorplan.log | sed 's/^/check-cases: the floorplan check fails on tests\/cases\/bad_floorplan.def with /; s/$$/ failed items, as it must/'; fi
+
+# Leave the including Makefile's default goal as it was
+.DEFAULT_GOAL := $(FLOW_DEFAULT_GOAL)

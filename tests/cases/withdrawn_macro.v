@@ -1,0 +1,12 @@
+// Netlist with the withdrawn SRAM shape
+module withdrawn_macro (input clk, input ce, input we, input [7:0] addr,
+                        input [255:0] wdata, output [255:0] rdata);
+  fakeram7_256x256 u_map_data (
+    .clk(clk),
+    .ce_in(ce),
+    .we_in(we),
+    .addr_in(addr),
+    .wd_in(wdata),
+    .rd_out(rdata)
+  );
+endmodule
