@@ -1,0 +1,2306 @@
+// Map engine testbench
+
+module l2p_engine_tb;
+  import l2p_ref_model::*;
+  import l2p_request_queue_pkg::*;
+
+  // DRAM areas and page ranges
+  localparam logic [39:0] MAP_BASE = 40'h10_0000_0000;
+  localparam logic [39:0] HEADER_BASE = 40'h40_0000_0000;
+  localparam logic [39:0] JOURNAL_BASE = 40'h70_0000_0000;
+  localparam logic [27:0] WINDOW = 28'h004_0000;
+  localparam logic [27:0] OUTSIDE = 28'h0f0_0000;
+  localparam logic [27:0] GC_PAGES = WINDOW + 28'd960;
+  localparam real RING_PERIOD = 10.01;
+
+  // run settings
+  string test_name = "workload";
+  int unsigned seed = 1;
+  real period_ns = 1.25;
+  real drive_delay = 0.125;
+  longint watchdog_cycles = 400000;
+
+  // clocks and resets
+  logic core_clk = 0;
+  logic ring_clk = 0;
+  logic core_rst_n = 0;
+  logic axi_rst_n = 0;
+  logic ring_rst_n = 0;
+  longint cycle = 0;
+
+  // request ports
+  logic commit_valid = 0;
+  logic commit_ready;
+  logic [63:0] commit_data = '0;
+  logic commit_resp_valid;
+  logic commit_resp_ready = 0;
+  logic [48:0] commit_resp_data;
+  logic lookup_valid = 0;
+  logic lookup_ready;
+  logic [39:0] lookup_data = '0;
+  logic lookup_resp_valid;
+  logic lookup_resp_ready = 0;
+  logic [57:0] lookup_resp_data;
+  logic relocation_valid = 0;
+  logic relocation_ready;
+  logic [127:0] relocation_data = '0;
+  logic relocation_resp_valid;
+  logic relocation_resp_ready = 0;
+  logic [10:0] relocation_resp_data;
+
+  // AXI4
+  logic m_axi_awvalid;
+  logic m_axi_awready;
+  logic [5:0] m_axi_awid;
+  logic [39:0] m_axi_awaddr;
+  logic m_axi_wvalid;
+  logic m_axi_wready;
+  logic [255:0] m_axi_wdata;
+  logic [31:0] m_axi_wstrb;
+  logic m_axi_wlast;
+  logic m_axi_bvalid;
+  logic m_axi_bready;
+  logic [5:0] m_axi_bid;
+  logic [1:0] m_axi_bresp;
+  logic m_axi_arvalid;
+  logic m_axi_arready;
+  logic [5:0] m_axi_arid;
+  logic [39:0] m_axi_araddr;
+  logic m_axi_rvalid;
+  logic m_axi_rready;
+  logic [5:0] m_axi_rid;
+  logic [255:0] m_axi_rdata;
+  logic [1:0] m_axi_rresp;
+
+  // ring and scan
+  logic ring_in_valid;
+  logic [31:0] ring_in_data;
+  logic ring_out_valid;
+  logic [31:0] ring_out_data;
+  logic scan_en = 0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  l2p_engine dut (
+    .core_clk              (core_clk),
+    .core_rst_n            (core_rst_n),
+    .axi_rst_n             (axi_rst_n),
+    .ring_clk              (ring_clk),
+    .ring_rst_n            (ring_rst_n),
+    .commit_valid          (commit_valid),
+    .commit_ready          (commit_ready),
+    .commit_data           (commit_data),
+    .commit_resp_valid     (commit_resp_valid),
+    .commit_resp_ready     (commit_resp_ready),
+    .commit_resp_data      (commit_resp_data),
+    .lookup_valid          (lookup_valid),
+    .lookup_ready          (lookup_ready),
+    .lookup_data           (lookup_data),
+    .lookup_resp_valid     (lookup_resp_valid),
+    .lookup_resp_ready     (lookup_resp_ready),
+    .lookup_resp_data      (lookup_resp_data),
+    .relocation_valid      (relocation_valid),
+    .relocation_ready      (relocation_ready),
+    .relocation_data       (relocation_data),
+    .relocation_resp_valid (relocation_resp_valid),
+    .relocation_resp_ready (relocation_resp_ready),
+    .relocation_resp_data  (relocation_resp_data),
+    .m_axi_awvalid         (m_axi_awvalid),
+    .m_axi_awready         (m_axi_awready),
+    .m_axi_awid            (m_axi_awid),
+    .m_axi_awaddr          (m_axi_awaddr),
+    .m_axi_wvalid          (m_axi_wvalid),
+    .m_axi_wready          (m_axi_wready),
+    .m_axi_wdata           (m_axi_wdata),
+    .m_axi_wstrb           (m_axi_wstrb),
+    .m_axi_wlast           (m_axi_wlast),
+    .m_axi_bvalid          (m_axi_bvalid),
+    .m_axi_bready          (m_axi_bready),
+    .m_axi_bid             (m_axi_bid),
+    .m_axi_bresp           (m_axi_bresp),
+    .m_axi_arvalid         (m_axi_arvalid),
+    .m_axi_arready         (m_axi_arready),
+    .m_axi_arid            (m_axi_arid),
+    .m_axi_araddr          (m_axi_araddr),
+    .m_axi_rvalid          (m_axi_rvalid),
+    .m_axi_rready          (m_axi_rready),
+    .m_axi_rid             (m_axi_rid),
+    .m_axi_rdata           (m_axi_rdata),
+    .m_axi_rresp           (m_axi_rresp),
+    .ring_in_valid         (ring_in_valid),
+    .ring_in_data          (ring_in_data),
+    .ring_out_valid        (ring_out_valid),
+    .ring_out_data         (ring_out_data),
+    .scan_en               (scan_en),
+    .scan_in               (scan_in),
+    .scan_out              (scan_out)
+  );
+
+  l2p_axi_memory memory (
+    .core_clk (core_clk),
+    .axi_rst_n(axi_rst_n),
+    .cycle    (cycle),
+    .awvalid  (m_axi_awvalid),
+    .awready  (m_axi_awready),
+    .awid     (m_axi_awid),
+    .awaddr   (m_axi_awaddr),
+    .wvalid   (m_axi_wvalid),
+    .wready   (m_axi_wready),
+    .wdata    (m_axi_wdata),
+    .wstrb    (m_axi_wstrb),
+    .bvalid   (m_axi_bvalid),
+    .bready   (m_axi_bready),
+    .bid      (m_axi_bid),
+    .bresp    (m_axi_bresp),
+    .arvalid  (m_axi_arvalid),
+    .arready  (m_axi_arready),
+    .arid     (m_axi_arid),
+    .araddr   (m_axi_araddr),
+    .rvalid   (m_axi_rvalid),
+    .rready   (m_axi_rready),
+    .rid      (m_axi_rid),
+    .rdata    (m_axi_rdata),
+    .rresp    (m_axi_rresp)
+  );
+
+  bit checks_on = 0;
+  bit quiesce = 0;
+
+  l2p_axi_checker axi_checker (
+    .core_clk (core_clk),
+    .axi_rst_n(axi_rst_n),
+    .enable   (checks_on),
+    .quiesce  (quiesce),
+    .awvalid  (m_axi_awvalid),
+    .awready  (m_axi_awready),
+    .awid     (m_axi_awid),
+    .awaddr   (m_axi_awaddr),
+    .wvalid   (m_axi_wvalid),
+    .wready   (m_axi_wready),
+    .wdata    (m_axi_wdata),
+    .wstrb    (m_axi_wstrb),
+    .wlast    (m_axi_wlast),
+    .bvalid   (m_axi_bvalid),
+    .bready   (m_axi_bready),
+    .bid      (m_axi_bid),
+    .bresp    (m_axi_bresp),
+    .arvalid  (m_axi_arvalid),
+    .arready  (m_axi_arready),
+    .arid     (m_axi_arid),
+    .araddr   (m_axi_araddr),
+    .rvalid   (m_axi_rvalid),
+    .rready   (m_axi_rready),
+    .rid      (m_axi_rid)
+  );
+
+  l2p_ring_master ring (
+    .ring_clk      (ring_clk),
+    .ring_rst_n    (ring_rst_n),
+    .ring_in_valid (ring_in_valid),
+    .ring_in_data  (ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data (ring_out_data)
+  );
+
+  // response handshakes of the request ports
+  l2p_handshake_checker #(.WIDTH(49)) commit_response_checker (
+    .clk(core_clk), .enable(checks_on && !reset_window), .valid(commit_resp_valid), .ready(commit_resp_ready),
+    .data(commit_resp_data), .name("commit response"));
+  l2p_handshake_checker #(.WIDTH(58)) lookup_response_checker (
+    .clk(core_clk), .enable(checks_on && !reset_window), .valid(lookup_resp_valid), .ready(lookup_resp_ready),
+    .data(lookup_resp_data), .name("lookup response"));
+  l2p_handshake_checker #(.WIDTH(11)) relocation_response_checker (
+    .clk(core_clk), .enable(checks_on && !reset_window), .valid(relocation_resp_valid), .ready(relocation_resp_ready),
+    .data(relocation_resp_data), .name("relocation response"));
+
+  //--------------------------------------------------------------------------
+  // Clocks
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.25;
+    drive_delay = period_ns / 10.0;
+    random_seed(seed);
+    fork
+      forever begin
+        #(period_ns / 2.0);
+        core_clk = !core_clk;
+      end
+      begin
+        #(3.3);
+        forever begin
+          ring_clk = 1;
+          #(RING_PERIOD / 2.0);
+          ring_clk = 0;
+          #(RING_PERIOD / 2.0);
+        end
+      end
+    join_none
+  end
+
+  always @(posedge core_clk)
+    cycle <= cycle + 1;
+
+  //--------------------------------------------------------------------------
+  // Scoreboard state
+
+  l2p_request_queue requests = new();
+  request_t current[3];
+  logic next_valid[3];
+  logic [127:0] next_data[3];
+  logic next_resp_ready[3];
+  bit tag_busy[3][256];
+  int tag_cursor[3];
+  int resp_ready_percent[3];
+  bit lba_interlock = 0;
+
+  // One model for each order that the block may have chosen; same-cycle
+  // requests to one LBA fork it, and responses prune the forks.
+  l2p_model worlds[$];
+  int unsigned fork_serials[$];
+  longint accept_cycle_of[int unsigned];
+  logic [63:0] response_of[int unsigned];
+  longint first_valid_edge[3];
+  bit response_waiting[3];
+  longint last_read_cycle[logic [39:0]];
+
+  // reset windows
+  bit judged = 0;
+  bit reset_window = 1;
+  bit ports_ready_seen = 0;
+  longint first_ready_cycle[3];
+  bit port_ready_seen[3];
+
+  // measurement
+  bit measuring = 0;
+  longint measure_first[3];
+  longint measure_last[3];
+  int measure_count[3];
+  int worst_hit_latency = 0;
+  int best_hit_latency = 1000;
+
+  // DRAM collectors
+  logic [255:0] journal_waiting[int];
+  int journal_next = 0;
+  int journal_padding_seen = 0;
+  logic [15:0] journal_read_latest = '0;
+  logic [63:0] header_seen[logic [27:0]][int];
+  int header_times[logic [27:0]][int];
+  logic [287:0] failed_data[logic [39:0]];
+  int failed_count[logic [39:0]];
+  int writes_given_up = 0;
+
+  // firmware that consumes the journal
+  bit firmware_on = 0;
+  int firmware_threshold = 8;
+
+  int errors = 0;
+  string first_error = "";
+  bit trace = 0;
+
+  initial begin
+    for (int p = 0; p < 3; p++) begin
+      next_valid[p] = 0;
+      next_data[p] = '0;
+      next_resp_ready[p] = 0;
+      tag_cursor[p] = 0;
+      resp_ready_percent[p] = 100;
+      first_valid_edge[p] = 0;
+      response_waiting[p] = 0;
+      first_ready_cycle[p] = 0;
+      port_ready_seen[p] = 1;
+      measure_first[p] = 0;
+      measure_last[p] = 0;
+      measure_count[p] = 0;
+      current[p] = '{default: '0};
+      for (int t = 0; t < 256; t++)
+        tag_busy[p][t] = 0;
+    end
+    begin
+      l2p_model model = new();
+      worlds.push_back(model);
+    end
+  end
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors == 1)
+      first_error = text;
+    $error("%s", text);
+    if (errors == 20) begin
+      $display("BENCH FAIL %0d errors, first: %s", errors, first_error);
+      $finish;
+    end
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Port access by index
+
+  function automatic bit port_valid(int port);
+    case (port)
+      PORT_COMMIT: return commit_valid;
+      PORT_LOOKUP: return lookup_valid;
+      default: return relocation_valid;
+    endcase
+  endfunction
+
+  function automatic bit port_ready(int port);
+    case (port)
+      PORT_COMMIT: return commit_ready === 1'b1;
+      PORT_LOOKUP: return lookup_ready === 1'b1;
+      default: return relocation_ready === 1'b1;
+    endcase
+  endfunction
+
+  function automatic bit response_valid(int port);
+    case (port)
+      PORT_COMMIT: return commit_resp_valid === 1'b1;
+      PORT_LOOKUP: return lookup_resp_valid === 1'b1;
+      default: return relocation_resp_valid === 1'b1;
+    endcase
+  endfunction
+
+  function automatic bit response_ready(int port);
+    case (port)
+      PORT_COMMIT: return commit_resp_ready;
+      PORT_LOOKUP: return lookup_resp_ready;
+      default: return relocation_resp_ready;
+    endcase
+  endfunction
+
+  function automatic logic [63:0] response_data(int port);
+    case (port)
+      PORT_COMMIT: return {15'd0, commit_resp_data};
+      PORT_LOOKUP: return {6'd0, lookup_resp_data};
+      default: return {53'd0, relocation_resp_data};
+    endcase
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Scoreboard
+
+  function automatic void accept_group(request_t group[$]);
+    bit ambiguous = 0;
+    string why;
+    for (int i = 0; i < group.size(); i++)
+      for (int j = i + 1; j < group.size(); j++)
+        if (group[i].data[31:0] == group[j].data[31:0] && (group[i].port != PORT_LOOKUP || group[j].port != PORT_LOOKUP))
+          ambiguous = 1;
+
+    if (!ambiguous) begin
+      foreach (worlds[w])
+        foreach (group[i])
+          if (!worlds[w].accept(group[i], why))
+            fail(why);
+      return;
+    end
+
+    // same cycle and same LBA: every order of the group stays possible
+    begin
+      l2p_model forks[$];
+      int orders[6][3] = '{'{0, 1, 2}, '{1, 0, 2}, '{0, 2, 1}, '{1, 2, 0}, '{2, 0, 1}, '{2, 1, 0}};
+      int count = group.size() == 2 ? 2 : 6;
+      foreach (worlds[w])
+        for (int o = 0; o < count; o++) begin
+          l2p_model copy = worlds[w].clone();
+          for (int k = 0; k < group.size(); k++)
+            if (!copy.accept(group[orders[o][k]], why))
+              fail(why);
+          forks.push_back(copy);
+        end
+      worlds = forks;
+      foreach (group[i])
+        fork_serials.push_back(group[i].serial);
+    end
+  endfunction
+
+  function automatic void take_response(int port, logic [63:0] data);
+    l2p_model kept[$];
+    expect_t found;
+    expect_t first_found;
+    int first_result = 2;
+    logic [7:0] tag = response_tag(port, data);
+    int unsigned serial = 0;
+
+    foreach (worlds[w]) begin
+      int result = worlds[w].take_response(port, data, found);
+      if (w == 0) begin
+        first_result = result;
+        first_found = found;
+      end
+      if (result == 0) begin
+        kept.push_back(worlds[w]);
+        serial = found.serial;
+      end
+    end
+
+    if (kept.size() == 0) begin
+      if (first_result == 2)
+        fail($sformatf("%s response that no request expects: %s", port_name(port), describe_response(port, data)));
+      else begin
+        fail($sformatf("%s response mismatch for %s: got %s, expected %s", port_name(port),
+                       describe_request(requests.by_serial[first_found.serial]), describe_response(port, data),
+                       describe_response(port, first_found.response)));
+        serial = first_found.serial;
+      end
+      worlds[0].forget(port, tag);
+      kept.push_back(worlds[0]);
+    end
+    worlds = kept;
+    tag_busy[port][tag] = 0;
+
+    if (serial != 0) begin
+      response_of[serial] = data;
+      if (port == PORT_LOOKUP && measuring && accept_cycle_of.exists(serial)) begin
+        int latency = int'(first_valid_edge[port] - accept_cycle_of[serial]);
+        if (latency > worst_hit_latency)
+          worst_hit_latency = latency;
+        if (latency < best_hit_latency)
+          best_hit_latency = latency;
+      end
+      foreach (fork_serials[i])
+        if (fork_serials[i] == serial) begin
+          fork_serials.delete(i);
+          break;
+        end
+      if (fork_serials.size() == 0 && worlds.size() > 1)
+        worlds = '{worlds[0]};
+    end
+  endfunction
+
+  // End of a core or interconnect reset: requests in flight are gone and
+  // changed segments that were not written back are lost.
+  function automatic void end_reset_window();
+    l2p_model model = worlds[0];
+    foreach (model.map[lba])
+      model.dram_write(model.map_address(lba), memory.read64(model.map_address(lba)));
+    model.reset();
+    worlds = '{model};
+    fork_serials.delete();
+    for (int p = 0; p < 3; p++)
+      for (int t = 0; t < 256; t++)
+        tag_busy[p][t] = 0;
+    for (int p = 0; p < 3; p++)
+      if (port_valid(p))
+        tag_busy[p][request_tag(p, current[p].data)] = 1;
+    journal_waiting.delete();
+    journal_next = 0;
+    journal_padding_seen = 0;
+    journal_read_latest = '0;
+    header_seen.delete();
+    header_times.delete();
+    failed_data.delete();
+    failed_count.delete();
+    reset_window = 0;
+    quiesce = 0;
+    ports_ready_seen = 1;
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // DRAM collectors
+
+  function automatic void check_writeback(logic [39:0] address, logic [255:0] data, logic [31:0] strobe);
+    l2p_model model = worlds[0];
+    logic [39:0] offset = address - model.map_base;
+    if (strobe == '0)
+      return;
+    if (strobe != '1)
+      fail($sformatf("map segment %010h written with strobes %08h", address, strobe));
+    for (int i = 0; i < 4; i++) begin
+      logic [63:0] word = data[64 * i +: 64];
+      logic [31:0] lba = 32'(offset >> 3) + 32'(i);
+      bit seen = 0;
+      if (word[63:47] != '0)
+        fail($sformatf("writeback of LBA %08h has upper bits set: %016h", lba, word));
+      foreach (worlds[w])
+        if (worlds[w].map_value_seen(lba, word[46:0]))
+          seen = 1;
+      if (!seen)
+        fail($sformatf("writeback of LBA %08h carries %012h, which it never held", lba, word[46:0]));
+    end
+  endfunction
+
+  function automatic void collect_header(logic [39:0] address, logic [255:0] data, logic [31:0] strobe, bit ok);
+    l2p_model model = worlds[0];
+    logic [39:0] offset = address - model.header_base;
+    logic [27:0] page = offset[35:8];
+    int group = int'(offset[7:5]);
+    for (int i = 0; i < 4; i++) begin
+      logic [7:0] lanes = strobe[8 * i +: 8];
+      int slot = group * 4 + i;
+      if (lanes != 8'h00 && lanes != 8'hff)
+        fail($sformatf("header slot %0d of page %07h written with byte strobes %02h", slot, page, lanes));
+      if (lanes == 8'hff && ok) begin
+        header_seen[page][slot] = data[64 * i +: 64];
+        if (header_times.exists(page) && header_times[page].exists(slot))
+          header_times[page][slot] = header_times[page][slot] + 1;
+        else
+          header_times[page][slot] = 1;
+      end
+    end
+  endfunction
+
+  function automatic void take_journal_beat(logic [255:0] data);
+    bit padding = 0;
+    for (int i = 0; i < 4; i++) begin
+      logic [63:0] record = data[64 * i +: 64];
+      if (record == '0) begin
+        padding = 1;
+        journal_padding_seen++;
+      end
+      else begin
+        l2p_model kept[$];
+        string why;
+        string first_why = "";
+        if (padding)
+          fail($sformatf("journal record %016h after padding in one beat", record));
+        if (record[63:62] != 2'd0 || record[61:60] == 2'd0 || record[61:60] == 2'd3)
+          fail($sformatf("journal record %016h has a bad kind or upper bits", record));
+        foreach (worlds[w]) begin
+          if (worlds[w].journal_take(record, why))
+            kept.push_back(worlds[w]);
+          else if (w == 0)
+            first_why = why;
+        end
+        if (kept.size() == 0) begin
+          fail(first_why);
+          kept.push_back(worlds[0]);
+        end
+        worlds = kept;
+      end
+    end
+  endfunction
+
+  function automatic void collect_journal(logic [39:0] address, logic [255:0] data, logic [31:0] strobe, bit ok);
+    l2p_model model = worlds[0];
+    int beats = int'(model.journal_beats);
+    int beat = int'((address - model.journal_base) >> 5);
+    int distance = (beat - int'(journal_read_latest) + beats) % beats;
+    if (distance > beats - 2)
+      fail($sformatf("journal beat %0d sent with JOURNAL_READ at %0d of %0d beats", beat, journal_read_latest, beats));
+    if (strobe != '1)
+      fail($sformatf("journal beat %0d written with strobes %08h", beat, strobe));
+    if (!ok)
+      return;
+    if (journal_waiting.exists(beat))
+      fail($sformatf("journal beat %0d written twice before it was read", beat));
+    journal_waiting[beat] = data;
+    while (journal_waiting.exists(journal_next)) begin
+      take_journal_beat(journal_waiting[journal_next]);
+      journal_waiting.delete(journal_next);
+      journal_next = (journal_next + 1) % beats;
+    end
+  endfunction
+
+  function automatic void drain_memory();
+    logic [39:0] address;
+    logic [255:0] data;
+    logic [31:0] strobe;
+    bit ok;
+    longint at;
+    while (memory.pop_read(address, at))
+      last_read_cycle[{address[39:5], 5'd0}] = at;
+    while (memory.pop_write(address, data, strobe, ok, at)) begin
+      l2p_model model = worlds[0];
+      logic [39:0] key = {address[39:5], 5'd0};
+      if (trace)
+        $display("%0d: write %010h strobes %08h %s data %064h", cycle, address, strobe, ok ? "ok" : "failed", data);
+
+      // a write sent again keeps its data
+      if (failed_data.exists(key) && !reset_window)
+        if (failed_data[key] != {strobe, data})
+          fail($sformatf("write of %010h sent again with other data", key));
+      if (!ok) begin
+        if (failed_count.exists(key))
+          failed_count[key] = failed_count[key] + 1;
+        else
+          failed_count[key] = 1;
+        failed_data[key] = {strobe, data};
+        if (failed_count[key] >= 4) begin
+          failed_data.delete(key);
+          failed_count.delete(key);
+          writes_given_up++;
+        end
+      end
+      else begin
+        failed_data.delete(key);
+        failed_count.delete(key);
+      end
+
+      if (address - model.map_base < 40'h08_0000_0000)
+        check_writeback(address, data, strobe);
+      else if (address - model.header_base < 40'h10_0000_0000) begin
+        if (!reset_window)
+          collect_header(address, data, strobe, ok);
+      end
+      else if (address - model.journal_base < 40'(model.journal_beats) * 32) begin
+        if (!reset_window)
+          collect_journal(address, data, strobe, ok);
+      end
+      else if (!reset_window)
+        fail($sformatf("write to %010h outside the map, header and journal areas", address));
+    end
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Ports: sample at the edge, drive just after it
+
+  function automatic bit lba_presented_elsewhere(int port, logic [31:0] lba);
+    for (int q = 0; q < 3; q++)
+      if (q != port && next_valid[q] && next_data[q][31:0] == lba)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic int allocate_tag(int port);
+    for (int i = 0; i < 256; i++) begin
+      int tag = (tag_cursor[port] + i) % 256;
+      if (!tag_busy[port][tag]) begin
+        tag_busy[port][tag] = 1;
+        tag_cursor[port] = (tag + 1) % 256;
+        return tag;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void sample_ports();
+    request_t group[$];
+    bit accepted[3];
+
+    // outputs are judged once the first reset has acted
+    if (!judged && cycle >= 4) begin
+      judged = 1;
+      checks_on = 1;
+    end
+
+    if (judged && reset_window && core_rst_n && axi_rst_n && (port_ready(0) || port_ready(1) || port_ready(2))) begin
+      end_reset_window();
+      for (int p = 0; p < 3; p++)
+        port_ready_seen[p] = 0;
+    end
+    for (int p = 0; p < 3; p++)
+      if (!reset_window && !port_ready_seen[p] && port_ready(p)) begin
+        port_ready_seen[p] = 1;
+        first_ready_cycle[p] = cycle;
+      end
+
+    // accepted requests
+    for (int p = 0; p < 3; p++) begin
+      accepted[p] = judged && port_valid(p) && port_ready(p);
+      if (accepted[p]) begin
+        request_t taken;
+        taken = current[p];
+        taken.accept_cycle = cycle;
+        accept_cycle_of[taken.serial] = cycle;
+        requests.by_serial[taken.serial] = taken;
+        group.push_back(taken);
+        if (measuring) begin
+          if (measure_count[p] == 0)
+            measure_first[p] = cycle;
+          measure_last[p] = cycle;
+          measure_count[p]++;
+        end
+      end
+    end
+    if (group.size() > 0)
+      accept_group(group);
+    if (trace)
+      foreach (group[i])
+        $display("%0d: accepted %s", cycle, describe_request(group[i]));
+
+    // responses
+    for (int p = 0; p < 3; p++) begin
+      bit valid;
+      valid = judged && response_valid(p);
+      if (valid && !response_waiting[p])
+        first_valid_edge[p] = cycle;
+      response_waiting[p] = valid && !response_ready(p);
+      if (valid && response_ready(p)) begin
+        if (trace)
+          $display("%0d: %s response %s", cycle, port_name(p), describe_response(p, response_data(p)));
+        take_response(p, response_data(p));
+      end
+    end
+
+    if (judged)
+      drain_memory();
+
+    // next requests and response readies
+    for (int p = 0; p < 3; p++) begin
+      if (!port_valid(p) || accepted[p]) begin
+        next_valid[p] = 0;
+        if (requests.size(p) > 0 && requests.first_not_before(p) <= cycle + 1
+            && !(lba_interlock && lba_presented_elsewhere(p, requests.first_lba(p)))) begin
+          int tag;
+          tag = allocate_tag(p);
+          if (tag < 0)
+            fail($sformatf("no free %s tag", port_name(p)));
+          else begin
+            request_t presented;
+            presented = requests.pop(p);
+            presented.data = with_tag(p, presented.data, 8'(tag));
+            current[p] = presented;
+            requests.by_serial[presented.serial] = presented;
+            next_valid[p] = 1;
+            next_data[p] = presented.data;
+          end
+        end
+      end
+      next_resp_ready[p] = random_chance(resp_ready_percent[p]);
+    end
+  endfunction
+
+  always @(posedge core_clk)
+    sample_ports();
+
+  always @(posedge core_clk) begin
+    #(drive_delay);
+    commit_valid = next_valid[PORT_COMMIT];
+    commit_data = next_data[PORT_COMMIT][63:0];
+    lookup_valid = next_valid[PORT_LOOKUP];
+    lookup_data = next_data[PORT_LOOKUP][39:0];
+    relocation_valid = next_valid[PORT_RELOCATION];
+    relocation_data = next_data[PORT_RELOCATION];
+    commit_resp_ready = next_resp_ready[PORT_COMMIT];
+    lookup_resp_ready = next_resp_ready[PORT_LOOKUP];
+    relocation_resp_ready = next_resp_ready[PORT_RELOCATION];
+  end
+
+  //--------------------------------------------------------------------------
+  // Test helpers
+
+  function automatic void progress(string text);
+    $display("%s: %s (cycle %0d)", test_name, text, cycle);
+  endfunction
+
+  function automatic int unsigned issue(int port, logic [127:0] data, longint not_before = 0, bit fill_error = 0,
+                                       bit axi_error = 0);
+    return requests.issue(port, data, not_before, fill_error, axi_error);
+  endfunction
+
+  function automatic int unsigned issue_lookup(logic [31:0] lba, longint not_before = 0, bit axi_error = 0);
+    return requests.lookup(lba, not_before, axi_error);
+  endfunction
+
+  function automatic int unsigned issue_commit(logic [31:0] lba, int units, int stream, longint not_before = 0,
+                                               bit fill_error = 0);
+    return requests.commit(lba, units, stream, not_before, fill_error);
+  endfunction
+
+  function automatic int unsigned issue_relocation(logic [31:0] lba, longint not_before = 0, bit stale = 0);
+    return requests.relocation(worlds[0], lba, GC_PAGES, OUTSIDE, not_before, stale);
+  endfunction
+
+  function automatic logic [46:0] random_outside_entry();
+    return make_entry(OUTSIDE + 28'(random_range(0, 60000)), 10'(random32()), int'(random_range(1, 256)));
+  endfunction
+
+  // firmware's map table in DRAM
+  function automatic void map_fill(logic [31:0] lba, logic [46:0] entry);
+    logic [39:0] address = MAP_BASE + {lba, 3'b000};
+    memory.write64(address, {17'd0, entry});
+    foreach (worlds[w])
+      worlds[w].dram_write(address, {17'd0, entry});
+  endfunction
+
+  // Fill every entry of the segment: an entry left at zero would hide a fill
+  // that the cache lost, since the memories start at zero.
+  function automatic void segment_fill(logic [31:0] lba);
+    for (int i = 0; i < 4; i++)
+      map_fill({lba[31:2], 2'(i)}, random_outside_entry());
+  endfunction
+
+  function automatic logic [39:0] segment_address(logic [31:0] lba);
+    return MAP_BASE + {lba[31:2], 5'd0};
+  endfunction
+
+  function automatic logic [31:0] make_lba(int tag, int set, int entry);
+    return {22'(tag), 8'(set), 2'(entry)};
+  endfunction
+
+  function automatic bit idle();
+    for (int p = 0; p < 3; p++)
+      if (requests.size(p) > 0 || port_valid(p))
+        return 0;
+    return worlds[0].outstanding() == 0;
+  endfunction
+
+  function automatic int queued();
+    return requests.count();
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_idle(int limit = 20000);
+    int waited = 0;
+    while (!idle()) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("requests still open after %0d cycles (%0d queued, %0d responses outstanding)", limit, queued(),
+                       worlds[0].outstanding()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_accepted(int unsigned serial, int limit = 20000);
+    int waited = 0;
+    while (!accept_cycle_of.exists(serial)) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s not accepted after %0d cycles", describe_request(requests.by_serial[serial]), limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_response(int unsigned serial, int limit = 20000);
+    int waited = 0;
+    while (!response_of.exists(serial)) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("no response to %s after %0d cycles", describe_request(requests.by_serial[serial]), limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_memory_quiet(int limit = 20000);
+    int waited = 0;
+    while (memory.outstanding() != 0) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail("DRAM transactions still open");
+        return;
+      end
+    end
+  endtask
+
+  // commits and relocations neither queued nor presented
+  task automatic wait_updates_presented();
+    while (requests.size(PORT_COMMIT) > 0 || requests.size(PORT_RELOCATION) > 0 || commit_valid || relocation_valid)
+      @(posedge core_clk);
+  endtask
+
+  function automatic void measure_begin();
+    measuring = 1;
+    worst_hit_latency = 0;
+    best_hit_latency = 1000;
+    for (int p = 0; p < 3; p++)
+      measure_count[p] = 0;
+  endfunction
+
+  function automatic real cycles_per_op(int port);
+    if (measure_count[port] < 2)
+      return 0.0;
+    return real'(measure_last[port] - measure_first[port]) / real'(measure_count[port] - 1);
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Firmware
+
+  // One process carries out the register work in order. The simulator copies
+  // a task into every place that calls it, so the tests only post work here.
+  localparam int OP_WRITE = 0;
+  localparam int OP_READ = 1;
+  localparam int OP_CHECK = 2;
+  localparam int OP_WAIT_STATUS = 3;
+  localparam int OP_FLUSH_WAIT = 4;
+  localparam int OP_COUNTERS = 5;
+
+  typedef struct {
+    int id;
+    int kind;
+    logic [15:0] address;
+    logic [31:0] data;
+  } operation_t;
+
+  operation_t operations[$];
+  int next_operation = 1;
+  int operations_done = 0;
+  logic [31:0] operation_result[int];
+
+  function automatic int post(int kind, logic [15:0] address, logic [31:0] data);
+    operation_t operation = '{id: next_operation, kind: kind, address: address, data: data};
+    next_operation++;
+    operations.push_back(operation);
+    return operation.id;
+  endfunction
+
+  task automatic finish_operations(int id);
+    while (operations_done < id)
+      @(posedge ring_clk);
+  endtask
+
+  task automatic ring_write(input logic [15:0] address, input logic [31:0] data);
+    finish_operations(post(OP_WRITE, address, data));
+  endtask
+
+  task automatic ring_read(input logic [15:0] address, output logic [31:0] data);
+    int id = post(OP_READ, address, '0);
+    finish_operations(id);
+    data = operation_result[id];
+    operation_result.delete(id);
+  endtask
+
+  task automatic ring_check(input logic [15:0] address);
+    finish_operations(post(OP_CHECK, address, '0));
+  endtask
+
+  task automatic ring_write_check(input logic [15:0] address, input logic [31:0] data);
+    void'(post(OP_WRITE, address, data));
+    finish_operations(post(OP_CHECK, address, '0));
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    ring_read(REG_STATUS, status);
+  endtask
+
+  task automatic wait_status(input int bit_index, input bit value, input int limit = 400);
+    finish_operations(post(OP_WAIT_STATUS, 16'(limit), {23'd0, value, 8'(bit_index)}));
+  endtask
+
+  task automatic configure(input logic [31:0] lba_count = 32'hffff_ffff);
+    void'(post(OP_WRITE, REG_MAP_BASE_LO, MAP_BASE[31:0]));
+    void'(post(OP_WRITE, REG_MAP_BASE_HI, {24'd0, MAP_BASE[39:32]}));
+    void'(post(OP_WRITE, REG_HEADER_BASE_LO, HEADER_BASE[31:0]));
+    void'(post(OP_WRITE, REG_HEADER_BASE_HI, {24'd0, HEADER_BASE[39:32]}));
+    void'(post(OP_WRITE, REG_JOURNAL_BASE_LO, JOURNAL_BASE[31:0]));
+    void'(post(OP_WRITE, REG_JOURNAL_BASE_HI, {24'd0, JOURNAL_BASE[39:32]}));
+    void'(post(OP_WRITE, REG_LBA_COUNT, lba_count));
+    void'(post(OP_WRITE, REG_COUNTER_WINDOW, {4'd0, WINDOW}));
+    void'(post(OP_CHECK, REG_COUNTER_WINDOW, '0));
+    void'(post(OP_CHECK, REG_MAP_BASE_LO, '0));
+    void'(post(OP_CHECK, REG_HEADER_BASE_HI, '0));
+    finish_operations(post(OP_CHECK, REG_JOURNAL_BASE_LO, '0));
+  endtask
+
+  task automatic give_run(input int stream, input logic [27:0] start, input int pages);
+    void'(post(OP_WRITE, REG_RUN_START + 16'(2 * stream), {4'd0, start}));
+    void'(post(OP_WRITE, REG_RUN_PAGES + 16'(2 * stream), 32'(pages)));
+    finish_operations(post(OP_CHECK, REG_RUN_PAGES + 16'(2 * stream), '0));
+  endtask
+
+  task automatic check_counters(input int limit);
+    finish_operations(post(OP_COUNTERS, '0, 32'(limit)));
+  endtask
+
+  task automatic flush_wait(input bit strict = 1);
+    finish_operations(post(OP_FLUSH_WAIT, '0, 32'(strict)));
+  endtask
+
+  // the firmware's own steps
+  task automatic do_write(input logic [15:0] address, input logic [31:0] data);
+    logic [1:0] status;
+    if (address == REG_JOURNAL_READ)
+      journal_read_latest = data[15:0];
+    ring.write_retry(address, data, status);
+    if (status != 2'd0) begin
+      fail($sformatf("ring write of register %02h got status %0d", address, status));
+      return;
+    end
+    foreach (worlds[w])
+      worlds[w].write_register(address, data);
+  endtask
+
+  task automatic do_read(input logic [15:0] address, output logic [31:0] data);
+    logic [1:0] status;
+    ring.read_retry(address, data, status);
+    if (status != 2'd0)
+      fail($sformatf("ring read of register %02h got status %0d", address, status));
+  endtask
+
+  // Read until valid; a value from before the last write fails. Words that
+  // the core changes on its own reach the ring's copy a little later, so
+  // those are read again for a while.
+  task automatic do_check(input logic [15:0] address);
+    logic [31:0] data;
+    logic [31:0] known;
+    logic [31:0] expected;
+    int attempts = 1;
+    if (address == REG_STATUS || address == REG_RUN_STATUS || address == REG_COUNTER_DATA || address == REG_JOURNAL_WRITE)
+      attempts = 64;
+    for (int attempt = 0; attempt < attempts; attempt++) begin
+      do_read(address, data);
+      expected = worlds[0].read_register(address, known);
+      if (address == REG_JOURNAL_WRITE) begin
+        expected = 32'(journal_next);
+        known = 32'hffff_ffff;
+      end
+      if ((data & known) == (expected & known))
+        return;
+    end
+    fail($sformatf("register %02h reads %08h, expected %08h under mask %08h", address, data, expected, known));
+  endtask
+
+  task automatic do_wait_status(input int bit_index, input bit value, input int limit);
+    logic [31:0] status;
+    for (int attempt = 0; attempt < limit; attempt++) begin
+      do_read(REG_STATUS, status);
+      if (status[bit_index] == value)
+        return;
+    end
+    fail($sformatf("STATUS bit %0d never became %0d", bit_index, value));
+  endtask
+
+  task automatic do_flush_wait(input bit strict);
+    logic [31:0] status;
+    int attempt = 0;
+    do begin
+      do_read(REG_STATUS, status);
+      attempt++;
+      if (attempt > 2000) begin
+        fail("flush never finished");
+        return;
+      end
+    end while (status[STATUS_FLUSH_BUSY]);
+    if (strict && memory.writes.size() + memory.addresses.size() > 0)
+      fail("STATUS shows the flush done while its writes are outstanding");
+    wait_idle();
+    wait_memory_quiet();
+    wait_cycles(4);
+    check_dram(worlds[0]);
+    do_check(REG_JOURNAL_WRITE);
+  endtask
+
+  task automatic do_counters(input int limit);
+    int indices[$];
+    foreach (worlds[0].counters[index])
+      indices.push_back(index);
+    indices.shuffle();
+    while (indices.size() > limit)
+      void'(indices.pop_back());
+    indices.push_back(int'(random_range(0, 1023)));
+    foreach (indices[i]) begin
+      do_write(REG_COUNTER_INDEX, 32'(indices[i]));
+      do_check(REG_COUNTER_DATA);
+    end
+  endtask
+
+  always begin
+    operation_t operation;
+    logic [31:0] data;
+    while (operations.size() == 0)
+      @(posedge ring_clk);
+    operation = operations[0];
+    case (operation.kind)
+      OP_WRITE: do_write(operation.address, operation.data);
+      OP_READ: begin
+        do_read(operation.address, data);
+        operation_result[operation.id] = data;
+      end
+      OP_CHECK: do_check(operation.address);
+      OP_WAIT_STATUS: do_wait_status(int'(operation.data[7:0]), operation.data[8], int'(operation.address));
+      OP_FLUSH_WAIT: do_flush_wait(operation.data[0]);
+      default: do_counters(int'(operation.data));
+    endcase
+    void'(operations.pop_front());
+    operations_done = operation.id;
+  end
+
+  // Firmware consumes journal beats beside the tests. It talks to the ring
+  // directly, since a flush may wait on it.
+  task automatic journal_firmware();
+    forever begin
+      @(posedge ring_clk);
+      if (firmware_on && ring_rst_n && !reset_window) begin
+        int beats = int'(worlds[0].journal_beats);
+        int ahead = (journal_next - int'(journal_read_latest) + beats) % beats;
+        if (ahead >= firmware_threshold) begin
+          logic [1:0] status;
+          int position = journal_next;
+
+          // The core may apply the write before its answer gets back.
+          journal_read_latest = 16'(position);
+          ring.write_retry(REG_JOURNAL_READ, 32'(position), status);
+          if (status != 2'd0)
+            fail($sformatf("ring write of JOURNAL_READ got status %0d", status));
+          else begin
+            foreach (worlds[w])
+              worlds[w].write_register(REG_JOURNAL_READ, 32'(position));
+          end
+        end
+      end
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Resets
+
+  task automatic wait_ready(int limit = 20000);
+    int waited = 0;
+    while (!ports_ready_seen) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail("request ports not ready after the reset");
+        return;
+      end
+    end
+  endtask
+
+  function automatic void drop_queued();
+    requests.clear();
+  endfunction
+
+  // asserts at a random point of the cycle, since the resets are asynchronous
+  task automatic core_reset_assert();
+    #(period_ns * real'(random_range(1, 9)) / 10.0);
+    reset_window = 1;
+    ports_ready_seen = 0;
+    core_rst_n = 0;
+    wait_cycles(4);
+    if (axi_rst_n)
+      quiesce = 1;
+  endtask
+
+  task automatic core_reset_release();
+    #(period_ns * real'(random_range(1, 9)) / 10.0);
+    core_rst_n = 1;
+  endtask
+
+  task automatic core_reset(input int hold = 40);
+    core_reset_assert();
+    wait_cycles(hold);
+    wait_memory_quiet();
+    core_reset_release();
+    wait_ready();
+  endtask
+
+  task automatic axi_reset_assert();
+    #(period_ns * real'(random_range(1, 9)) / 10.0);
+    reset_window = 1;
+    ports_ready_seen = 0;
+    axi_rst_n = 0;
+  endtask
+
+  task automatic axi_reset_release();
+    #(period_ns * real'(random_range(1, 9)) / 10.0);
+    axi_rst_n = 1;
+  endtask
+
+  task automatic ring_reset(input int hold = 4);
+    while (ring.busy())
+      @(posedge ring_clk);
+    wait_ring(4);
+    #(1.7);
+    ring_rst_n = 0;
+    wait_ring(hold);
+    #(2.3);
+    ring_rst_n = 1;
+  endtask
+
+  task automatic wait_ring(int count);
+    repeat (count) @(posedge ring_clk);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Flush and the DRAM image
+
+  function automatic void check_dram(l2p_model model, bit journal = 1);
+    int shown = 0;
+    foreach (model.map[lba]) begin
+      logic [63:0] actual = memory.read64(model.map_address(lba));
+      if (actual != {17'd0, model.map[lba]}) begin
+        fail($sformatf("DRAM entry of LBA %08h is %016h, expected %012h", lba, actual, model.map[lba]));
+        if (++shown > 4)
+          break;
+      end
+    end
+    foreach (model.headers[page])
+      foreach (model.headers[page][slot]) begin
+        bit seen = 0;
+        if (header_seen.exists(page))
+          seen = header_seen[page].exists(slot);
+        if (!seen)
+          fail($sformatf("header slot %0d of page %07h was not written, expected %016h", slot, page, model.headers[page][slot]));
+        else if (header_seen[page][slot] != model.headers[page][slot])
+          fail($sformatf("header slot %0d of page %07h holds %016h, expected %016h", slot, page, header_seen[page][slot],
+                         model.headers[page][slot]));
+        else if (header_times[page][slot] != 1)
+          fail($sformatf("header slot %0d of page %07h written %0d times", slot, page, header_times[page][slot]));
+      end
+    foreach (header_seen[page])
+      foreach (header_seen[page][slot])
+        if (!model.headers.exists(page))
+          fail($sformatf("header slot %0d of page %07h written with %016h, but the page has no records", slot, page,
+                         header_seen[page][slot]));
+        else if (slot >= model.headers[page].size())
+          fail($sformatf("header slot %0d of page %07h written with %016h, but it holds no record", slot, page,
+                         header_seen[page][slot]));
+    if (!journal)
+      return;
+    if (model.journal_outstanding != 0) begin
+      foreach (model.journal_pending[lba]) begin
+        fail($sformatf("%0d journal records not written, for example %016h", model.journal_outstanding,
+                       model.journal_pending[lba][0]));
+        break;
+      end
+    end
+    if (journal_padding_seen != model.padding_expected)
+      fail($sformatf("journal has %0d padding records, expected %0d", journal_padding_seen, model.padding_expected));
+    if (journal_waiting.num() != 0)
+      fail($sformatf("%0d journal beats written out of order and never joined", journal_waiting.num()));
+  endfunction
+
+  // start a flush and wait for it; strict when no lookup runs beside it
+  task automatic flush_start();
+    wait_updates_presented();
+    ring_write(REG_CONTROL, 32'h1);
+    foreach (worlds[w])
+      worlds[w].flush();
+  endtask
+
+  task automatic flush(input bit strict = 1);
+    progress("flush");
+    flush_start();
+    flush_wait(strict);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Traffic
+
+  logic [31:0] pool[$];
+  int pool_tags = 0;
+
+  // Each pool takes tags of its own. A reset ends with the map base at zero,
+  // and segments read from there stay in the cache until they are evicted.
+  function automatic void make_pool(int sets, int tags, int size, logic [31:0] lba_count);
+    pool.delete();
+    for (int i = 0; i < size; i++) begin
+      logic [31:0] lba = make_lba(pool_tags + int'(random_range(1, tags)), int'(random_range(0, sets - 1)) * 7 % 256,
+                                  int'(random_range(0, 3)));
+      pool.push_back(lba);
+      if (lba < lba_count)
+        map_fill(lba, random_chance(70) ? random_outside_entry() : 47'd0);
+    end
+    pool_tags += tags + 1;
+  endfunction
+
+  function automatic logic [31:0] pick(logic [31:0] lba_count);
+    if (random_chance(2))
+      return lba_count + random_range(0, 1000);
+    return pool[random_range(0, pool.size() - 1)];
+  endfunction
+
+  // mixed requests over the pool with random gaps
+  task automatic random_traffic(input int count, input int streams, input logic [31:0] lba_count);
+    for (int i = 0; i < count; i++) begin
+      int kind = int'(random_range(0, 99));
+      logic [31:0] lba = pick(lba_count);
+      if (kind < 40)
+        void'(issue_lookup(lba));
+      else if (kind < 80)
+        void'(issue_commit(lba, int'(random_range(1, 256)), int'(random_range(0, streams - 1))));
+      else
+        void'(issue_relocation(lba, 0, random_chance(25)));
+      while (queued() > 6)
+        @(posedge core_clk);
+      if (random_chance(30))
+        wait_cycles(int'(random_range(1, 4)));
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Runs
+
+  task automatic start_run();
+    progress($sformatf("start, seed %0d, core clock %.3f ns", seed, period_ns));
+    wait_cycles(12);
+    #(0.4);
+    ring_rst_n = 1;
+    axi_rst_n = 1;
+    #(period_ns * 0.3);
+    core_rst_n = 1;
+    wait_ready();
+    progress("ports ready after reset");
+  endtask
+
+  task automatic finish_run();
+    wait_idle();
+    if (errors == 0 && ring.errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors, first: %s", errors + ring.errors, first_error);
+    $finish;
+  endtask
+
+  // sustained hits, then sustained commits
+  task automatic test_workload();
+    int lookups = 2048;
+    int commits = 1024;
+    real lookup_rate;
+    real commit_rate;
+    int worst;
+    configure();
+    for (int n = 0; n < 8; n++)
+      give_run(n, WINDOW + 28'(96 * n), 96);
+    for (int lba = 0; lba < 1024; lba++)
+      map_fill(32'(lba), random_outside_entry());
+    firmware_on = 1;
+
+    progress("warming the cache");
+    for (int lba = 0; lba < 1024; lba++)
+      void'(issue_lookup(32'(lba)));
+    wait_idle();
+
+    progress("lookup phase");
+    measure_begin();
+    for (int i = 0; i < lookups; i++)
+      void'(issue_lookup(random_range(0, 1023)));
+    wait_idle();
+    measuring = 0;
+    lookup_rate = cycles_per_op(PORT_LOOKUP);
+    worst = worst_hit_latency;
+    progress($sformatf("lookups: %0d at %.3f cycles each, hit latency %0d to %0d", measure_count[PORT_LOOKUP], lookup_rate,
+                       best_hit_latency, worst));
+    if (worst > 6 || worst == 0)
+      fail($sformatf("hit latency %0d cycles", worst));
+
+    progress("commit phase");
+    measure_begin();
+    for (int i = 0; i < commits; i++)
+      void'(issue_commit(random_range(0, 1023), int'(random_range(1, 256)), i % 8));
+    wait_idle();
+    measuring = 0;
+    commit_rate = cycles_per_op(PORT_COMMIT);
+    progress($sformatf("commits: %0d at %.3f cycles each", measure_count[PORT_COMMIT], commit_rate));
+
+    progress("mixed phase");
+    for (int i = 0; i < 512; i++) begin
+      int kind = int'(random_range(0, 9));
+      logic [31:0] lba = random_range(0, 1023);
+      if (kind < 6)
+        void'(issue_lookup(lba));
+      else if (kind < 9)
+        void'(issue_commit(lba, int'(random_range(1, 256)), int'(random_range(0, 7))));
+      else
+        void'(issue_relocation(lba));
+    end
+    wait_idle();
+    firmware_on = 0;
+    flush();
+    check_counters(24);
+
+    $display("FIGURE hit_latency_cycles %0d", worst);
+    $display("FIGURE lookup_cycles_per_op %.3f", lookup_rate);
+    $display("FIGURE commit_cycles_per_op %.3f", commit_rate);
+  endtask
+
+  // one hazard case: A misses, B follows at an offset from the miss or the fill
+  task automatic hazard_case(input int a_port, input int b_port, input int relation, input bit around_fill,
+                             input int offset, input int iteration);
+    int set = iteration % 256;
+    int tag = 16 + iteration;
+    logic [31:0] lba_a = make_lba(tag, set, iteration % 4);
+    logic [31:0] lba_b;
+    logic [39:0] segment = segment_address(lba_a);
+    longint start;
+    case (relation)
+      0: lba_b = lba_a;
+      1: lba_b = make_lba(tag, set, (iteration + 1) % 4);
+      default: lba_b = make_lba(tag + 2048, set, iteration % 4);
+    endcase
+    segment_fill(lba_a);
+    if (lba_b[31:2] != lba_a[31:2])
+      segment_fill(lba_b);
+    last_read_cycle.delete(segment);
+    start = cycle + 3;
+    issue_kind(a_port, lba_a, start);
+    if (!around_fill)
+      issue_kind(b_port, lba_b, start + offset);
+    else begin
+      int waited = 0;
+      while (!last_read_cycle.exists(segment) && waited < 200) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (!last_read_cycle.exists(segment)) begin
+        fail($sformatf("no fill read for LBA %08h", lba_a));
+        return;
+      end
+      issue_kind(b_port, lba_b, last_read_cycle[segment] + memory.read_latency_min + offset);
+    end
+    wait_idle();
+    void'(issue_lookup(lba_a));
+    if (lba_b != lba_a)
+      void'(issue_lookup(lba_b));
+    wait_idle();
+  endtask
+
+  task automatic issue_kind(input int port, input logic [31:0] lba, input longint not_before);
+    case (port)
+      PORT_LOOKUP: void'(issue_lookup(lba, not_before));
+      PORT_COMMIT: void'(issue_commit(lba, int'(random_range(1, 256)), int'(random_range(0, 7)), not_before));
+      default: void'(issue_relocation(lba, not_before));
+    endcase
+  endtask
+
+  task automatic test_hazards();
+    int iteration = 0;
+    int serials[$];
+    configure();
+    for (int n = 0; n < 8; n++)
+      give_run(n, WINDOW + 28'(96 * n), 96);
+    memory.set_latency(20, 20, 6, 12);
+    firmware_on = 1;
+
+    progress("fill interlock around the miss and around the fill");
+    for (int a = 0; a < 2; a++)
+      for (int b = 0; b < 3; b++)
+        for (int relation = 0; relation < 3; relation++) begin
+          int a_port = a == 0 ? PORT_LOOKUP : PORT_COMMIT;
+          for (int offset = 0; offset <= 6; offset++)
+            hazard_case(a_port, b, relation, 0, offset, iteration++);
+          for (int offset = -6; offset <= 6; offset++)
+            hazard_case(a_port, b, relation, 1, offset, iteration++);
+        end
+    progress($sformatf("%0d hazard cases", iteration));
+
+    progress("repeated lookups of one LBA");
+    begin
+      logic [31:0] lba = make_lba(3000, 77, 1);
+      segment_fill(lba);
+      void'(issue_lookup(lba));
+      wait_idle();
+      measure_begin();
+      for (int i = 0; i < 64; i++)
+        void'(issue_lookup(lba));
+      wait_idle();
+      measuring = 0;
+      if (cycles_per_op(PORT_LOOKUP) != 1.0 || worst_hit_latency != 5 || best_hit_latency != 5)
+        fail($sformatf("repeated lookups: %.3f cycles each, latency %0d to %0d, expected 1 and 5", cycles_per_op(PORT_LOOKUP),
+                       best_hit_latency, worst_hit_latency));
+      for (int i = 0; i < 64; i++) begin
+        void'(issue_lookup(lba));
+        if (i % 16 == 5)
+          void'(issue_commit(lba, int'(random_range(1, 256)), i % 8));
+      end
+      wait_idle();
+    end
+
+    progress("commit in its port register against a lookup on the other port");
+    for (int k = -1; k <= 4; k++) begin
+      logic [31:0] first = make_lba(3100 + k, 90 + k, 0);
+      logic [31:0] second = make_lba(3100 + k, 90 + k, 2);
+      longint start;
+      segment_fill(first);
+      void'(issue_lookup(first));
+      void'(issue_lookup(second));
+      wait_idle();
+      start = cycle + 3;
+      void'(issue_commit(first, 16, 1, start));
+      void'(issue_commit(second, 16, 2, start + 1));
+      void'(issue_lookup(second, start + 1 + k));
+      void'(issue_lookup(second, start + 2 + k));
+      wait_idle();
+    end
+
+    progress("relocation and commit to one LBA in either order");
+    for (int order = 0; order < 4; order++) begin
+      logic [31:0] lba = make_lba(3200 + order, 120 + order, 3);
+      longint start;
+      int unsigned commit_serial;
+      segment_fill(lba);
+      void'(issue_lookup(lba));
+      wait_idle();
+      start = cycle + 3;
+      case (order)
+        0: begin
+          commit_serial = issue_commit(lba, 40, 3, start);
+          void'(issue_relocation(lba, start + 2));
+        end
+        1: begin
+          void'(issue_relocation(lba, start));
+          void'(issue_commit(lba, 40, 3, start + 2));
+        end
+        2: begin
+          void'(issue_relocation(lba, start));
+          void'(issue_commit(lba, 40, 3, start));
+          void'(issue_lookup(lba, start + 1));
+        end
+        default: begin
+          commit_serial = issue_commit(lba, 40, 3, start);
+          wait_response(commit_serial);
+          void'(issue_relocation(lba));
+        end
+      endcase
+      wait_idle();
+      void'(issue_lookup(lba));
+      wait_idle();
+    end
+    firmware_on = 0;
+    flush();
+  endtask
+
+  task automatic test_pages();
+    logic [31:0] status;
+    configure();
+    memory.set_latency(8, 30, 4, 16);
+    for (int lba = 0; lba < 256; lba++) begin
+      map_fill(32'(lba), random_outside_entry());
+      void'(issue_lookup(32'(lba)));
+    end
+    wait_idle();
+    firmware_on = 1;
+
+    progress("full pages of 256-unit commits on eight streams in turn");
+    for (int n = 0; n < 8; n++)
+      give_run(n, WINDOW + 28'(8 * n), 4);
+    measure_begin();
+    for (int i = 0; i < 128; i++)
+      void'(issue_commit(32'(i), 256, i % 8));
+    wait_idle();
+    measuring = 0;
+    progress($sformatf("%0d commits at %.3f cycles each", measure_count[PORT_COMMIT], cycles_per_op(PORT_COMMIT)));
+    if (cycles_per_op(PORT_COMMIT) > 2.0)
+      fail($sformatf("256-unit commits took %.3f cycles each", cycles_per_op(PORT_COMMIT)));
+    ring_check(REG_RUN_STATUS);
+
+    progress("run ends without a next run");
+    void'(issue_commit(200, 256, 0));
+    void'(issue_commit(201, 10, 0));
+    wait_idle();
+    ring_check(REG_RUN_STATUS);
+
+    progress("runs given while the stream waits");
+    give_run(0, WINDOW + 28'd100, 2);
+    ring_check(REG_RUN_STATUS);
+    void'(issue_commit(202, 100, 0));
+    wait_idle();
+    ring_check(REG_RUN_STATUS);
+    give_run(1, WINDOW + 28'd110, 1);
+    give_run(1, WINDOW + 28'd120, 3);
+    void'(issue_commit(203, 100, 1));
+    wait_idle();
+    ring_check(REG_RUN_STATUS);
+
+    progress("spills within a run and at its last page");
+    give_run(2, WINDOW + 28'd130, 2);
+    for (int i = 0; i < 12; i++)
+      void'(issue_commit(32'(204 + i), 200, 2));
+    wait_idle();
+    give_run(2, WINDOW + 28'd140, 2);
+    for (int i = 0; i < 6; i++)
+      void'(issue_commit(32'(216 + i), 200, 2));
+    wait_idle();
+    give_run(3, WINDOW + 28'd150, 1);
+    for (int i = 0; i < 4; i++)
+      void'(issue_commit(32'(222 + i), 230, 3));
+    wait_idle();
+    give_run(3, WINDOW + 28'd152, 1);
+    ring_check(REG_RUN_STATUS);
+    for (int i = 4; i < 7; i++)
+      void'(issue_commit(32'(222 + i), 230, 3));
+    wait_idle();
+    ring_check(REG_RUN_STATUS);
+
+    progress("page closed by its 32nd header record");
+    give_run(4, WINDOW + 28'd160, 2);
+    for (int i = 0; i < 40; i++)
+      void'(issue_commit(32'(i), 1 + i % 3, 4));
+    wait_idle();
+
+    progress("page closed at exactly 1,024 units with a partial group");
+    give_run(5, WINDOW + 28'd170, 2);
+    void'(issue_commit(40, 256, 5));
+    void'(issue_commit(41, 256, 5));
+    void'(issue_commit(42, 256, 5));
+    void'(issue_commit(43, 128, 5));
+    void'(issue_commit(44, 128, 5));
+    void'(issue_commit(45, 64, 5));
+    wait_idle();
+
+    progress("flush with open pages and partial groups");
+    give_run(6, WINDOW + 28'd180, 3);
+    give_run(7, WINDOW + 28'd190, 3);
+    for (int i = 0; i < 7; i++)
+      void'(issue_commit(32'(50 + i), int'(random_range(1, 256)), 6 + i % 2));
+    wait_idle();
+    firmware_on = 0;
+    flush();
+    ring_check(REG_RUN_STATUS);
+
+    progress("commits after the flush open the next page");
+    firmware_on = 1;
+    for (int i = 0; i < 9; i++)
+      void'(issue_commit(32'(60 + i), 50, 5 + i % 3));
+    wait_idle();
+    firmware_on = 0;
+    flush();
+    check_counters(16);
+    read_status(status);
+  endtask
+
+  task automatic test_errors();
+    logic [31:0] status;
+    logic [31:0] pointer;
+    int unsigned serial;
+    configure();
+    for (int n = 0; n < 8; n++)
+      give_run(n, WINDOW + 28'(40 * n), 40);
+    memory.set_latency(6, 10, 6, 12);
+
+    for (int i = 0; i < 8; i++) begin
+      segment_fill(make_lba(520 + i, 30 + i, 0));
+      segment_fill(make_lba(530 + i, 40 + i, 0));
+      segment_fill(make_lba(550 + i, 70 + i, 0));
+      segment_fill(make_lba(560 + i, 80 + i, 0));
+      segment_fill(make_lba(570 + i, 90 + i, 0));
+    end
+    segment_fill(make_lba(546, 61, 0));
+    segment_fill(make_lba(547, 62, 0));
+    segment_fill(make_lba(555, 75, 0));
+    segment_fill(make_lba(565, 85, 0));
+
+    progress("failed fills");
+    for (int i = 0; i < 4; i++) begin
+      map_fill(make_lba(500, 10, i), random_outside_entry());
+      map_fill(make_lba(501, 11, i), random_outside_entry());
+      map_fill(make_lba(502, 12, i), random_outside_entry());
+    end
+    begin
+      logic [31:0] lba = make_lba(500, 10, 1);
+      memory.fail_reads(segment_address(lba), 1);
+      void'(issue(PORT_LOOKUP, lookup_request(lba), 0, 1));
+      void'(issue_lookup(lba));
+      wait_idle();
+      lba = make_lba(501, 11, 2);
+      memory.fail_reads(segment_address(lba), 1);
+      void'(issue_commit(lba, 77, 0, 0, 1));
+      void'(issue_lookup(lba ^ 32'd1));
+      wait_idle();
+      void'(issue_lookup(lba));
+      wait_idle();
+      lba = make_lba(502, 12, 3);
+      memory.fail_reads(segment_address(lba), 1);
+      void'(issue(PORT_RELOCATION, relocation_request(lba, 0, 0, GC_PAGES, 0, 1), 0, 1));
+      wait_idle();
+      void'(issue_relocation(lba));
+      wait_idle();
+    end
+
+    progress("writeback failing twice");
+    begin
+      logic [31:0] dirty = make_lba(510, 20, 0);
+      segment_fill(dirty);
+      segment_fill(make_lba(511, 20, 0));
+      void'(issue_commit(dirty, 30, 1));
+      wait_idle();
+      memory.fail_writes(segment_address(dirty), 2);
+      void'(issue_lookup(make_lba(511, 20, 0)));
+      wait_idle();
+      wait_memory_quiet();
+      void'(issue_lookup(dirty));
+      wait_idle();
+    end
+
+    progress("header beat failing three times");
+    give_run(2, WINDOW + 28'd400, 2);
+    memory.fail_writes(HEADER_BASE + {WINDOW + 28'd400, 8'd0}, 3);
+    for (int i = 0; i < 4; i++)
+      void'(issue_commit(make_lba(520 + i, 30 + i, 0), 256, 2));
+    wait_idle();
+    wait_memory_quiet();
+
+    progress("journal beat failing twice");
+    firmware_on = 1;
+    wait_cycles(200);
+    memory.fail_writes(JOURNAL_BASE + 40'(journal_next) * 32, 2);
+    for (int i = 0; i < 8; i++)
+      void'(issue_commit(make_lba(530 + i, 40 + i, 1), 20, 3));
+    wait_idle();
+    wait_memory_quiet();
+    firmware_on = 0;
+    flush();
+
+    progress("writeback failing four times");
+    begin
+      logic [31:0] victim = make_lba(540, 50, 0);
+      logic [31:0] other = make_lba(541, 51, 1);
+      logic [31:0] evicting = make_lba(542, 50, 0);
+      segment_fill(victim);
+      segment_fill(other);
+      segment_fill(evicting);
+      segment_fill(make_lba(543, 51, 1));
+      segment_fill(make_lba(544, 60, 2));
+      segment_fill(make_lba(545, 50, 2));
+      void'(issue_commit(victim, 30, 1));
+      void'(issue_commit(other, 30, 1));
+      wait_idle();
+      memory.set_latency(4, 6, 20, 24);
+      memory.fail_writes(segment_address(victim), 4);
+      void'(issue_lookup(evicting));
+      wait_idle();
+      wait_status(STATUS_STICKY_ERROR, 1);
+      foreach (worlds[w])
+        worlds[w].sticky_error = 1;
+      progress("sticky error set");
+      void'(issue_commit(make_lba(546, 61, 0), 10, 1));
+      void'(issue_relocation(other));
+      void'(issue_commit(32'hffff_ffff, 10, 1));
+      wait_idle();
+      void'(issue_lookup(victim, 0, 1));
+      wait_idle();
+      void'(issue_lookup(evicting));
+      void'(issue_lookup(other));
+      wait_idle();
+      void'(issue_lookup(make_lba(543, 51, 1), 0, 1));
+      wait_idle();
+      void'(issue_lookup(make_lba(544, 60, 2)));
+      wait_idle();
+      void'(issue_lookup(make_lba(545, 50, 2)));
+      void'(issue_lookup(32'hffff_ffff));
+      wait_idle();
+      ring_check(REG_STATUS);
+      memory.set_latency(6, 10, 6, 12);
+    end
+
+    progress("core reset clears the sticky error");
+    core_reset();
+    configure();
+    ring_check(REG_STATUS);
+    for (int n = 0; n < 8; n++)
+      give_run(n, WINDOW + 28'(500 + 20 * n), 20);
+    void'(issue_lookup(make_lba(540, 50, 0)));
+    void'(issue_commit(make_lba(547, 62, 0), 10, 1));
+    wait_idle();
+
+    progress("journal beat failing four times");
+    memory.fail_writes(JOURNAL_BASE, 4);
+    for (int i = 0; i < 4; i++)
+      void'(issue_commit(make_lba(550 + i, 70 + i, 0), 20, 4));
+    wait_idle();
+    wait_status(STATUS_STICKY_ERROR, 1);
+    foreach (worlds[w])
+      worlds[w].sticky_error = 1;
+    ring_read(REG_JOURNAL_WRITE, pointer);
+    if (pointer[15:0] != 0)
+      fail($sformatf("JOURNAL_WRITE moved to %0d past a beat that was not written", pointer[15:0]));
+    void'(issue_commit(make_lba(555, 75, 0), 10, 4));
+    wait_idle();
+    core_reset();
+    configure();
+
+    progress("header beat failing four times");
+    give_run(5, WINDOW + 28'd700, 2);
+    memory.fail_writes(HEADER_BASE + {WINDOW + 28'd700, 8'd0}, 4);
+    for (int i = 0; i < 4; i++)
+      void'(issue_commit(make_lba(560 + i, 80 + i, 0), 256, 5));
+    wait_idle();
+    wait_status(STATUS_STICKY_ERROR, 1);
+    foreach (worlds[w])
+      worlds[w].sticky_error = 1;
+    serial = issue_commit(make_lba(565, 85, 0), 10, 5);
+    void'(issue_lookup(make_lba(560, 80, 0)));
+    wait_idle();
+    core_reset();
+    configure();
+    give_run(6, WINDOW + 28'd720, 4);
+    for (int i = 0; i < 6; i++)
+      void'(issue_commit(make_lba(570 + i, 90 + i, 0), 100, 6));
+    wait_idle();
+    flush();
+    read_status(status);
+    if (status[STATUS_STICKY_ERROR])
+      fail("sticky error set after a clean run");
+    if (writes_given_up != 3)
+      fail($sformatf("%0d writes failed four times, expected 3", writes_given_up));
+  endtask
+
+  // random traffic that keeps DRAM busy for a reset
+  task automatic busy_traffic(input int count);
+    for (int i = 0; i < count; i++) begin
+      logic [31:0] lba = pool[random_range(0, pool.size() - 1)];
+      case (random_range(0, 2))
+        0: void'(issue_lookup(lba));
+        1: void'(issue_commit(lba, int'(random_range(1, 256)), int'(random_range(0, 7))));
+        default: void'(issue_relocation(lba));
+      endcase
+    end
+  endtask
+
+  // Requests held at the ports across the reset are taken at the first edge
+  // with ready; ports left idle get a request now, before ready rises, to
+  // segments that nothing reads later.
+  task automatic first_cycle_access();
+    int unsigned serials[3];
+    drop_queued();
+    for (int p = 0; p < 3; p++)
+      if (port_valid(p))
+        serials[p] = current[p].serial;
+      else
+        case (p)
+          PORT_COMMIT: serials[p] = issue_commit(32'hffff_ff00, 8, 0);
+          PORT_LOOKUP: serials[p] = issue_lookup(32'hffff_ff10);
+          default: serials[p] = issue_relocation(32'hffff_ff20);
+        endcase
+    wait_ready();
+    wait_cycles(4);
+    for (int p = 0; p < 3; p++)
+      if (!accept_cycle_of.exists(serials[p]))
+        fail($sformatf("%s not accepted when the ports became ready", describe_request(requests.by_serial[serials[p]])));
+      else if (accept_cycle_of[serials[p]] != first_ready_cycle[p])
+        fail($sformatf("%s accepted at cycle %0d, the first ready cycle was %0d", describe_request(requests.by_serial[serials[p]]),
+                       accept_cycle_of[serials[p]], first_ready_cycle[p]));
+    wait_idle();
+  endtask
+
+  task automatic test_core_reset();
+    logic [1:0] answer;
+    logic [31:0] data;
+    for (int round = 0; round < 2; round++) begin
+      configure();
+      for (int n = 0; n < 8; n++)
+        give_run(n, WINDOW + 28'(100 * n + 50 * round), 50);
+      make_pool(64, 6, 160, 32'hffff_ffff);
+      if (round == 0) begin
+        memory.set_latency(60, 140, 40, 100);
+        memory.set_ready(40);
+      end
+      else begin
+        memory.set_latency(4, 40, 4, 24);
+        memory.set_ready(80);
+      end
+      for (int p = 0; p < 3; p++)
+        resp_ready_percent[p] = 70;
+
+      progress($sformatf("traffic before core reset %0d", round));
+      busy_traffic(120);
+      while (queued() > 60)
+        @(posedge core_clk);
+      if (round == 0) begin
+        int waited = 0;
+        while ((memory.reads.size() < 4 || memory.writes.size() + memory.addresses.size() < 1) && waited < 3000) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        progress($sformatf("core reset with %0d reads and %0d writes outstanding", memory.reads.size(),
+                           memory.writes.size() + memory.addresses.size()));
+      end
+      else
+        progress("core reset in mid traffic");
+      core_reset_assert();
+      drop_queued();
+
+      // The core stays out of reset while it quiesces, and the ring domain
+      // learns of the reset a few ring cycles later.
+      wait_memory_quiet();
+      wait_cycles(20);
+      wait_ring(8);
+      ring.access(1, REG_LBA_COUNT, 32'h1234, answer, data);
+      if (answer != 2'd1)
+        fail($sformatf("ring write during the core reset got status %0d, expected retry", answer));
+      ring.access(0, REG_MAP_BASE_LO, 32'h0, answer, data);
+      if (answer != 2'd1)
+        fail($sformatf("ring read during the core reset got status %0d, expected retry", answer));
+      wait_cycles(100);
+      wait_memory_quiet();
+      core_reset_release();
+      progress("access in the first ready cycle");
+      first_cycle_access();
+      for (int p = 0; p < 3; p++)
+        resp_ready_percent[p] = 100;
+      memory.set_ready(100);
+
+      progress("registers after the core reset");
+      for (int address = 0; address <= 16'h1f; address++)
+        if (address != REG_STATUS && address != REG_JOURNAL_WRITE)
+          ring_check(16'(address));
+      wait_status(STATUS_CLEARING, 0);
+      ring_check(REG_STATUS);
+    end
+
+    progress("traffic after the resets");
+    configure();
+    for (int n = 0; n < 8; n++)
+      give_run(n, WINDOW + 28'(100 * n + 20), 20);
+    make_pool(64, 6, 160, 32'hffff_ffff);
+    memory.set_latency(4, 40, 4, 24);
+    busy_traffic(200);
+    wait_idle();
+    flush();
+  endtask
+
+  task automatic test_axi_reset();
+    configure();
+    for (int n = 0; n < 8; n++)
+      give_run(n, WINDOW + 28'(100 * n), 50);
+    make_pool(64, 6, 160, 32'hffff_ffff);
+    memory.set_latency(20, 80, 10, 40);
+    memory.set_ready(70);
+    for (int p = 0; p < 3; p++)
+      resp_ready_percent[p] = 80;
+
+    progress("traffic before the interconnect reset");
+    busy_traffic(150);
+    wait_cycles(300);
+    progress($sformatf("interconnect reset with %0d DRAM transactions open", memory.outstanding()));
+    axi_reset_assert();
+    drop_queued();
+    wait_cycles(30);
+    axi_reset_release();
+    progress("access in the first ready cycle");
+    first_cycle_access();
+    for (int p = 0; p < 3; p++)
+      resp_ready_percent[p] = 100;
+
+    progress("interconnect reset in mid traffic with the core reset too");
+    configure();
+    for (int n = 0; n < 8; n++)
+      give_run(n, WINDOW + 28'(100 * n + 60), 30);
+    make_pool(64, 6, 160, 32'hffff_ffff);
+    busy_traffic(100);
+    wait_cycles(150);
+    axi_reset_assert();
+    wait_cycles(3);
+    core_rst_n = 0;
+    drop_queued();
+    wait_cycles(20);
+    axi_reset_release();
+    wait_cycles(5);
+    core_reset_release();
+    first_cycle_access();
+
+    progress("traffic after the resets");
+    configure();
+    for (int n = 0; n < 8; n++)
+      give_run(n, WINDOW + 28'(100 * n + 95), 5);
+    make_pool(64, 6, 160, 32'hffff_ffff);
+    memory.set_ready(100);
+    busy_traffic(150);
+    wait_idle();
+    flush();
+  endtask
+
+  task automatic test_ring();
+    logic [1:0] answer;
+    logic [31:0] data;
+    logic [31:0] headers[$];
+    logic [31:0] values[$];
+    logic [1:0] statuses[$];
+    logic [31:0] results[$];
+
+    progress("registers after reset");
+    wait_status(STATUS_CLEARING, 0);
+    for (int address = 0; address <= 16'h1f; address++)
+      if (address != REG_JOURNAL_WRITE)
+        ring_check(16'(address));
+    ring_read(REG_JOURNAL_WRITE, data);
+    if (data != 0)
+      fail($sformatf("JOURNAL_WRITE reads %08h after reset", data));
+
+    progress("addresses outside the map and read-only registers");
+    begin
+      logic [15:0] unmapped[4] = '{16'h20, 16'h3f, 16'h7fff, 16'hffff};
+      foreach (unmapped[i]) begin
+        ring.read_retry(unmapped[i], data, answer);
+        if (answer != 2'd2)
+          fail($sformatf("read of unmapped address %04h got status %0d", unmapped[i], answer));
+        ring.write_retry(unmapped[i], 32'h5a5a, answer);
+        if (answer != 2'd2)
+          fail($sformatf("write of unmapped address %04h got status %0d", unmapped[i], answer));
+      end
+    end
+    begin
+      logic [15:0] read_only[3] = '{REG_STATUS, REG_JOURNAL_WRITE, REG_RUN_STATUS};
+      foreach (read_only[i]) begin
+        ring.write_retry(read_only[i], 32'hffff_ffff, answer);
+        if (answer != 2'd2)
+          fail($sformatf("write of read-only register %02h got status %0d", read_only[i], answer));
+      end
+    end
+    ring_check(REG_STATUS);
+    ring_check(REG_RUN_STATUS);
+
+    progress("writes read back at once");
+    for (int address = REG_MAP_BASE_LO; address <= REG_LAST; address++) begin
+      logic [15:0] word = 16'(address);
+      if (word == REG_JOURNAL_WRITE || word == REG_RUN_STATUS || word == REG_COUNTER_DATA)
+        continue;
+      if (word >= REG_RUN_START && word[0] == 1)
+        continue;
+      ring_write(word, random32());
+      ring.access(0, word, '0, answer, data);
+      if (answer == 2'd0) begin
+        logic [31:0] known;
+        logic [31:0] expected = worlds[0].read_register(word, known);
+        if ((data & known) != (expected & known))
+          fail($sformatf("read right after the write of %02h shows %08h, expected %08h", word, data, expected));
+      end
+      else if (answer != 2'd1)
+        fail($sformatf("read right after the write of %02h got status %0d", word, answer));
+      ring_check(word);
+    end
+
+    progress("packets for other nodes and responses pass");
+    ring.exchange({1'b1, 1'b1, 6'd3, 6'h2a, 2'd0, 16'h0005}, 32'hdead_beef, answer, data);
+    ring.exchange({1'b1, 1'b0, 6'd1, 6'h15, 2'd0, 16'h0002}, 32'h1234_5678, answer, data);
+    ring.exchange({1'b0, 1'b0, 6'd0, 6'h00, 2'd1, 16'h0002}, 32'hcafe_f00d, answer, data);
+    ring.exchange({1'b1, 1'b0, 6'd0, 6'h3f, 2'd0, 16'h0002}, 32'h0, answer, data);
+
+    progress("writes back to back");
+    for (int repeat_count = 0; repeat_count < 3; repeat_count++) begin
+      bit done[8];
+      headers.delete();
+      values.delete();
+      for (int n = 0; n < 8; n++) begin
+        headers.push_back({1'b1, 1'b1, 6'd0, 6'd0, 2'd0, REG_RUN_START + 16'(2 * n)});
+        values.push_back({4'd0, 28'(random32())});
+      end
+      ring.burst(headers, values, statuses, results);
+      foreach (statuses[n]) begin
+        done[n] = statuses[n] == 2'd0;
+        if (statuses[n] > 2'd1)
+          fail($sformatf("back-to-back write %0d got status %0d", n, statuses[n]));
+        if (done[n])
+          foreach (worlds[w])
+            worlds[w].write_register(REG_RUN_START + 16'(2 * n), values[n]);
+      end
+      for (int n = 0; n < 8; n++)
+        if (!done[n])
+          ring_write(REG_RUN_START + 16'(2 * n), values[n]);
+      for (int n = 0; n < 8; n++)
+        ring_check(REG_RUN_START + 16'(2 * n));
+    end
+
+    progress("read right after a write in one burst");
+    for (int i = 0; i < 4; i++) begin
+      logic [31:0] value = random32();
+      headers = '{{1'b1, 1'b1, 6'd0, 6'd0, 2'd0, REG_LBA_COUNT}, {1'b1, 1'b0, 6'd0, 6'd0, 2'd0, REG_LBA_COUNT}};
+      values = '{value, 32'd0};
+      ring.burst(headers, values, statuses, results);
+      if (statuses[0] == 2'd0) begin
+        foreach (worlds[w])
+          worlds[w].write_register(REG_LBA_COUNT, value);
+        if (statuses[1] == 2'd0 && results[1] != value)
+          fail($sformatf("read after a write of LBA_COUNT shows %08h, expected %08h", results[1], value));
+        if (statuses[1] > 2'd1)
+          fail($sformatf("read after a write got status %0d", statuses[1]));
+      end
+      ring_check(REG_LBA_COUNT);
+    end
+
+    progress("counter writes, reads and saturation");
+    configure();
+    ring_write_check(REG_CONTROL, 32'h2);
+    for (int i = 0; i < 6; i++) begin
+      ring_write(REG_COUNTER_INDEX, 32'(random_range(0, 1023)));
+      ring_write_check(REG_COUNTER_DATA, 32'(random_range(0, 65535)));
+    end
+    begin
+      logic [27:0] page = WINDOW + 28'd300;
+      logic [31:0] lba = make_lba(700, 33, 0);
+      logic [31:0] zero_lba = make_lba(701, 34, 1);
+      ring_write(REG_COUNTER_INDEX, 32'd300);
+      ring_write_check(REG_COUNTER_DATA, 32'd65530);
+      give_run(0, page, 2);
+      segment_fill(lba);
+      void'(issue_commit(lba, 256, 0));
+      wait_idle();
+      ring_check(REG_COUNTER_DATA);
+      ring_check(REG_STATUS);
+      ring_write(REG_CONTROL, 32'h2);
+      ring_check(REG_STATUS);
+      map_fill(zero_lba, make_entry(WINDOW + 28'd310, 10'd900, 200));
+      void'(issue_commit(zero_lba, 16, 0));
+      wait_idle();
+      ring_check(REG_STATUS);
+      ring_write(REG_COUNTER_INDEX, 32'd310);
+      ring_check(REG_COUNTER_DATA);
+      ring_write(REG_COUNTER_INDEX, 32'd311);
+      ring_check(REG_COUNTER_DATA);
+      ring_write(REG_CONTROL, 32'h2);
+      ring_check(REG_STATUS);
+    end
+
+    progress("ring reset during a flush");
+    for (int n = 1; n < 8; n++)
+      give_run(n, WINDOW + 28'(400 + 20 * n), 20);
+    for (int i = 0; i < 160; i++) begin
+      logic [31:0] lba = make_lba(800 + i / 64, i % 256, 0);
+      segment_fill(lba);
+      void'(issue_commit(lba, int'(random_range(1, 256)), 1 + i % 7));
+    end
+    wait_idle();
+    memory.set_latency(8, 30, 40, 60);
+    flush_start();
+    wait_status(STATUS_FLUSH_BUSY, 1, 4);
+    for (int i = 0; i < 200; i++)
+      void'(issue_lookup(make_lba(800 + i % 3, i % 256, 0), cycle + 2 * i));
+    ring_reset(6);
+    progress("reads after the ring reset");
+    ring.access(0, REG_STATUS, '0, answer, data);
+    if (answer != 2'd1 && answer != 2'd0)
+      fail($sformatf("read after the ring reset got status %0d", answer));
+    flush_wait(0);
+    wait_idle();
+    ring_check(REG_COUNTER_WINDOW);
+    ring_check(REG_MAP_BASE_LO);
+  endtask
+
+  task automatic test_flush();
+    int unsigned held;
+    l2p_model snapshot;
+    progress("journal full with four beats");
+    configure();
+    ring_write_check(REG_JOURNAL_BEATS, 32'd4);
+    for (int n = 0; n < 8; n++)
+      give_run(n, WINDOW + 28'(500 + 40 * n), 40);
+    for (int i = 0; i < 200; i++) begin
+      logic [31:0] lba = make_lba(970, i % 256, i % 4);
+      void'(issue_commit(lba, int'(random_range(1, 64)), i % 8));
+    end
+    begin
+      int last = -1;
+      longint still = 0;
+      int count;
+      logic [31:0] status;
+      while (still < 400) begin
+        @(posedge core_clk);
+        count = accept_cycle_of.num();
+        if (count != last) begin
+          last = count;
+          still = 0;
+        end
+        else
+          still++;
+      end
+      progress($sformatf("commits held with %0d commits left to accept", requests.size(PORT_COMMIT) + commit_valid));
+      if (requests.size(PORT_COMMIT) == 0)
+        fail("a journal of four beats never held commits");
+      read_status(status);
+      if (!status[STATUS_JOURNAL_FULL] || !status[STATUS_COMMITS_HELD])
+        fail($sformatf("STATUS %08h while the journal is full", status));
+    end
+    firmware_threshold = 1;
+    firmware_on = 1;
+    wait_idle(40000);
+    flush();
+    firmware_on = 0;
+    firmware_threshold = 8;
+    core_reset();
+
+    configure();
+    for (int n = 0; n < 8; n++)
+      give_run(n, WINDOW + 28'(40 * n), 40);
+    progress("partial groups, journal padding and dirty segments");
+    firmware_on = 1;
+    for (int i = 0; i < 150; i++) begin
+      logic [31:0] lba = make_lba(950 + i % 5, i % 200, i % 4);
+      segment_fill(lba);
+      void'(issue_commit(lba, int'(random_range(1, 256)), int'(random_range(0, 7))));
+      if (i % 3 == 0)
+        void'(issue_lookup(make_lba(950, i % 200, 0)));
+    end
+    void'(issue_commit(make_lba(960, 1, 1), 5, 0));
+    wait_idle();
+    firmware_on = 0;
+    flush();
+
+    progress("flush while commits wait for fills");
+    memory.set_latency(150, 200, 10, 20);
+    for (int i = 0; i < 24; i++) begin
+      logic [31:0] lba = make_lba(900 + i, 10 * i, i % 4);
+      segment_fill(lba);
+      void'(issue_commit(lba, int'(random_range(1, 256)), i % 8));
+    end
+    wait_updates_presented();
+    flush_start();
+    snapshot = worlds[0].clone();
+    wait_status(STATUS_FLUSH_BUSY, 1, 1);
+    held = issue_commit(make_lba(900, 0, 0), 33, 2);
+    wait_accepted(held);
+    check_dram(snapshot, 0);
+    if (worlds[0].journal_outstanding > 1 || journal_padding_seen != snapshot.padding_expected)
+      fail($sformatf("commit accepted during the flush, with %0d journal records still to write",
+                     worlds[0].journal_outstanding));
+    wait_idle();
+    flush();
+    memory.set_latency(8, 36, 4, 20);
+  endtask
+
+  task automatic test_random();
+    logic [31:0] lba_count = 32'h0040_0000;
+    configure(lba_count);
+    for (int n = 0; n < 7; n++)
+      give_run(n, WINDOW + 28'(120 * n), 100);
+    // every third seed crowds the pool into four sets, for evictions
+    if (seed % 3 == 0)
+      make_pool(4, 12, 80, lba_count);
+    else
+      make_pool(16, 8, 120, lba_count);
+    memory.set_latency(2, 80, 2, 40);
+    memory.set_ready(70);
+    lba_interlock = 1;
+    firmware_on = 1;
+    for (int p = 0; p < 3; p++)
+      resp_ready_percent[p] = int'(random_range(50, 100));
+
+    progress("random traffic, stream 7 without a run");
+    random_traffic(800, 8, lba_count);
+    wait_idle();
+    give_run(7, WINDOW + 28'd900, 50);
+
+    progress("random traffic");
+    for (int p = 0; p < 3; p++)
+      resp_ready_percent[p] = int'(random_range(40, 100));
+    random_traffic(800, 8, lba_count);
+    wait_idle();
+    firmware_on = 0;
+    flush();
+
+    progress("random traffic after the flush");
+    firmware_on = 1;
+    memory.set_latency(2, 120, 2, 60);
+    random_traffic(600, 8, lba_count);
+    wait_idle();
+    firmware_on = 0;
+    flush();
+    check_counters(20);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Main
+
+  initial begin
+    #1;
+    fork
+      journal_firmware();
+    join_none
+    start_run();
+    case (test_name)
+      "workload": test_workload();
+      "hazards": test_hazards();
+      "pages": test_pages();
+      "errors": test_errors();
+      "core_reset": test_core_reset();
+      "axi_reset": test_axi_reset();
+      "ring": test_ring();
+      "flush": test_flush();
+      "random": test_random();
+      default: fail($sformatf("no test named %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // watchdog
+  always @(posedge core_clk)
+    if (cycle > watchdog_cycles) begin
+      $display("BENCH FAIL watchdog: %s still running after %0d cycles", test_name, cycle);
+      $finish;
+    end
+
+endmodule
