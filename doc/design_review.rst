@@ -30,7 +30,7 @@ First review of the plan
      - serious
      - A miss marks its set busy, and every later request to that set parks
        until the fill is written, hits included.
-     - ``+test=interlock``
+     - ``+test=hazards``
    * - O2
      - A commit to (T0, S) writes in W while a request to (T1, S) is in M2. That
        request misses with a victim that lacks the commit and its dirty bit, so
@@ -39,7 +39,7 @@ First review of the plan
      - Every segment write in W and every fill forwards the segment and the
        set's tag, valid and dirty bits to M1, M2 and the flush walker. The victim
        is taken at the end of M2.
-     - ``+test=interlock``, ``+test=flush``
+     - ``+test=hazards``, ``+test=flush``
    * - O3
      - A request that read S one cycle before a fill wrote it sees the old tag in
        M2, sends a second fill with a stale victim, and that fill overwrites a
@@ -47,7 +47,7 @@ First review of the plan
      - serious
      - Fill writes are forwarded like W writes, and the busy set parks every
        later request of the set.
-     - ``+test=interlock``
+     - ``+test=hazards``
    * - O4
      - Two lookups of one LBA arrive on consecutive edges. The second waits for
        the first to finish, answers after nine cycles, and the rate falls below
@@ -56,7 +56,7 @@ First review of the plan
      - A request waits only behind an older parked request of its LBA.
        Otherwise it follows in pipeline order and takes older writes from the
        bypass.
-     - ``+test=workload``, ``+test=order``
+     - ``+test=workload``, ``+test=hazards``
    * - O5
      - The spare cycle of hit latency did not exist. With an extra output stage,
        the count from the accepting edge to the sampling edge is six, not five.
@@ -69,7 +69,7 @@ First review of the plan
        one DRAM beat.
      - serious
      - The fill address is ``MAP_BASE`` + LBA[31:2] x 32.
-     - ``+test=interlock``
+     - ``+test=hazards``
    * - O7
      - With blocks of 256 units a page closes every four commits. Reading all 32
        slots and sending eight beats costs about nine header RAM cycles and 2.25
@@ -78,21 +78,21 @@ First review of the plan
      - Only used slots were read and sent, and the journal gathers records in a
        register while its RAM is empty. The second review replaced the header
        part with one-beat group writes (its case 6).
-     - ``+test=headers``, ``+test=workload``
+     - ``+test=pages``, ``+test=workload``
    * - O8
      - If the controller's interleave bit lies in LBA[9:0] and reaches the block,
        half of the cache entries are never used.
      - minor
      - The ports carry the copy's own LBA, with the interleave bit removed by
        the controller.
-     - ``+test=random``
+     - ``+test=random +seed=1``
    * - O9
      - Four counters share a 64-bit word, so a whole-word write undoes a
        neighbor's update that is still in the pipe.
      - minor
      - The counter wrapper writes one 16-bit counter under the register file's
        bit mask.
-     - ``+test=counters``
+     - ``+test=ring``
    * - L1
      - A core reset alone arrives with reads outstanding on IDs 0 to 31 and a
        header burst partly sent. After the reset a stale read response with ID 0
@@ -102,7 +102,7 @@ First review of the plan
      - A core reset first quiesces the AXI manager. The ports drop ready, no new
        address is sent, a started write is finished with zero strobes and
        outstanding responses are taken, for at most 4,096 cycles.
-     - ``+test=resets``
+     - ``+test=core_reset``, ``+test=axi_reset``
    * - L2
      - A dirty victim's writeback returns SLVERR after its request has ended
        done, and the next lookup refills the old location from DRAM. A failed
@@ -130,14 +130,14 @@ First review of the plan
      - Each word of the ring's copy has a valid bit, cleared by the ring reset
        and set when the core sends the word again. A read of a word that is not
        valid gets retry.
-     - ``+test=ring``, ``+test=resets``
+     - ``+test=ring``, ``+test=core_reset``, ``+test=axi_reset``
    * - L5
      - After a core reset alone the counters are zero while the map in DRAM
        still points into the window, so the first debit wraps a 16-bit counter.
      - minor
      - Counters stop at 0 and 65,535 and set a sticky bit, and firmware can read
        and write each one through the ring to rebuild them.
-     - ``+test=counters``
+     - ``+test=ring``
    * - B1
      - The drafted limits named ``cmt_*``, ``lkp_*`` and ``rlc_*``, so the
        500 ps and 560 ps budgets matched no port and the constraint check would
@@ -202,7 +202,7 @@ Second review of the plan
      - serious
      - A request that parks in M2 parks every younger request of the same LBA in
        I1, M0 and M1 behind it.
-     - ``+test=order``, ``+test=interlock``
+     - ``+test=hazards``
    * - 2
      - The block shared its reset with the interconnect. When both were reset,
        the interconnect forgot the write addresses it had taken while the block
@@ -211,7 +211,7 @@ Second review of the plan
      - A new input, ``axi_rst_n``, gates the AXI valids at once by its
        synchronized value and resets the core without a quiesce. The quiesce
        runs only for ``core_rst_n`` alone.
-     - ``+test=resets``
+     - ``+test=core_reset``, ``+test=axi_reset``
    * - 3
      - A flush wrote back every changed segment and drained the journal, but the
        header records of open pages stayed in the header RAM, so DRAM lacked the
@@ -245,7 +245,7 @@ Second review of the plan
      - Each group of four records is written as a one-beat write as soon as it
        is complete, the partial group at page close. The 32 slots of a stream
        are used as a ring across pages.
-     - ``+test=headers``, ``+test=workload``
+     - ``+test=pages``, ``+test=workload``
 
 Review of the changed plan
 --------------------------
@@ -266,14 +266,14 @@ Review of the changed plan
      - serious
      - Port registers keep the order of acceptance, and a request issues only if
        no older request of the same LBA waits in another port register.
-     - ``+test=order``
+     - ``+test=hazards``
    * - R2
      - The tag RAM has one port, and a commit wrote its tag word in W while M0
        read the tag RAM for another request.
      - serious
      - The valid and dirty bits are 512 flip-flops, only fills write the tag
        RAM, and every request is held in I1 while a fill is in M2.
-     - ``+test=interlock``
+     - ``+test=hazards``
    * - R3
      - A ring or core reset alone left the other side's FIFO pointers and write
        count as they were, so the counts never matched again and the copy stayed
@@ -282,7 +282,7 @@ Review of the changed plan
      - A reset of either domain clears both sides of both FIFOs and both counts.
        Writes acknowledged in the last ring cycles before a core reset are
        discarded. Framing starts at the first valid flit after the ring reset.
-     - ``+test=resets``, ``+test=ring``
+     - ``+test=core_reset``, ``+test=axi_reset``, ``+test=ring``
    * - R4
      - A miss took a dirty victim but left its set valid and dirty, so a second
        miss on the set took the same segment again and two writebacks of it were
@@ -290,7 +290,7 @@ Review of the changed plan
      - serious
      - A miss clears its set's valid and dirty bits when it takes the victim,
        and one writeback is outstanding at a time.
-     - ``+test=interlock``, ``+test=errors``
+     - ``+test=hazards``, ``+test=errors``
    * - R5
      - A flush started while accepted commits waited for fills. The walker passed
        their sets first, and the flush ended with those commits' segments still
@@ -307,7 +307,7 @@ Review of the changed plan
      - serious
      - A commit or relocation takes a journal credit in I1, and the full test
        counts beats sent.
-     - ``+test=random``, ``+test=flush``
+     - ``+test=random +seed=1``, ``+test=flush``
    * - R7
      - Four write IDs at a write round trip of 40 cycles give 0.1 beats a cycle,
        less than header and journal records need at the full commit rate.
@@ -324,13 +324,13 @@ Review of the changed plan
      - A table gives each park reason its wake event. Four in-flight entries are
        kept for each port. A set is busy only while its fill is outstanding, and
        the owner replays right behind the fill.
-     - ``+test=random``, ``+test=interlock``
+     - ``+test=random +seed=1``, ``+test=hazards``
    * - R9
      - Replay of the lowest entry first lets wakes on low entries pass a parked
        request in a high entry for ever.
      - serious
      - Replays go oldest first, by an age matrix.
-     - ``+test=interlock``
+     - ``+test=hazards``
    * - R10
      - The combined rate of commits and relocations was undefined, so a commit
        and a relocation on alternate cycles would need a bank write every cycle.
@@ -344,7 +344,7 @@ Review of the changed plan
      - Partly fixed. A raised valid keeps its payload. After the 4,096-cycle
        limit the block takes it that the interconnect was reset and expects no
        late response, as the plan assumes, so a late response is not handled.
-     - ``+test=resets``
+     - ``+test=core_reset``, ``+test=axi_reset``
    * - R12
      - Several outcomes of the packer and of the status were not predictable:
        when a stream takes a new run, which status wins, and what a flush does
@@ -353,4 +353,4 @@ Review of the changed plan
      - A run is latched at the ``RUN_PAGES`` write and taken by the commit that
        needs it, the status precedence is stated, and the flush closes every
        open page.
-     - ``+test=headers``, ``+test=errors``, ``+test=flush``
+     - ``+test=pages``, ``+test=errors``, ``+test=flush``

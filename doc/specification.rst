@@ -653,25 +653,13 @@ interface document alone, not from the RTL.
 The model predicts each response, the map segments, header records and
 journal beats written to DRAM, the counters and the register values.
 The testbench drives the three request ports and the ring, models the DRAM with
-read and write latencies of 40 and 24 cycles by default and with injected
+random read and write latencies, at most 40 and 24 cycles in the workload run, and with injected
 errors, and checks every protocol rule of the interface document at the pins.
 
-============ ==========================================================================
-Run          Contents
-============ ==========================================================================
-workload     Sustained lookup phase and commit phase on hits. Prints the worst hit
-             latency and the cycles per lookup and per commit, and gives the activity
-             for power
-interlock    Requests that meet on one set around fills, writebacks and bank writes
-order        Same-LBA requests across the three ports, held port registers and replays
-headers      Page closes, spills, the last page of a run, header groups and page runs
-errors       Failed reads and writes, retries, the sticky error and status precedence
-resets       Each reset alone in mid-traffic, and an access in the first cycle after it
-ring         Ring packets, retries, full queue, shadow validity after writes and resets
-flush        Flush with commits in flight, dirty sets, open pages and a journal tail
-counters     Debits, credits, spills, saturation, the window and ring access
-random       Random traffic on all ports with held responses and a small journal
-============ ==========================================================================
+The runs and what each covers are listed in the testbench's own README.
+They are ``workload`` (the sustained lookup and commit phases, which also give
+the activity for power), ``hazards``, ``pages``, ``errors``, ``flush``,
+``core_reset``, ``axi_reset``, ``ring`` and ``random`` with three seeds.
 
 The workload run prints ``FIGURE hit_latency_cycles``, the worst hit latency in
 its lookup phase, and ``FIGURE lookup_cycles_per_op`` and
