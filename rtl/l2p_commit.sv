@@ -58,10 +58,7 @@ module l2p_commit
     end
 
     // Merge the new entry into the segment
-    always_comb begin
-        merged_segment = segment;
-        merged_segment[64 * word +: 64] = {17'd0, new_entry};
-    end
+    assign merged_segment = (segment & ~({192'd0, {64{1'b1}}} << (64 * word))) | ({192'd0, 17'd0, new_entry} << (64 * word));
 
     // Format the responses
     logic [2:0][57:0] response_data;

@@ -255,10 +255,7 @@ module l2p_live_counters (
             end
         end
 
-        always_comb begin
-            lane_mask[f] = '0;
-            lane_mask[f][16 * modify_op[f].lane +: 16] = 16'hFFFF;
-        end
+        assign lane_mask[f] = 64'hFFFF << (16 * modify_op[f].lane);
 
         assign merged_word[f] = (current_word[f] & ~lane_mask[f]) | ({4{new_count[f]}} & lane_mask[f]);
 

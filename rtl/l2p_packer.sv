@@ -436,9 +436,13 @@ module l2p_packer
                 if (return_lane == 2'd0) begin
                     strb <= 32'h0000_00ff;
                 end else begin
-                    strb[8 * return_lane +: 8] <= 8'hff;
+                    strb <= strb | (32'h0000_00ff << (8 * return_lane));
                 end
-                data[64 * return_lane +: 64] <= ram_rdata;
+                for (int lane = 0; lane < 4; lane++) begin
+                    if (return_lane == 2'(lane)) begin
+                        data[64 * lane +: 64] <= ram_rdata;
+                    end
+                end
                 address <= {header_base + 35'({return_group.page, return_group.group}), 5'd0};
                 stream <= return_group.stream;
             end
