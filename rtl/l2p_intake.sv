@@ -237,16 +237,27 @@ module l2p_intake
         && response_count[2] <= 4'(RESPONSE_SLOTS));
 
     // Journal credits
+    // The reservation is counted one cycle after the grant, to keep slot select out of the credit adder.
+    // Commits and relocations issue at most once in two cycles, so the next one always sees it counted.
     logic [7:0] journal_credit;
     logic       journal_reserve;
+    logic       journal_reserved;
 
     assign journal_empty = journal_credit == 8'd0;
 
     always_ff @(posedge clk) begin
         if (reset) begin
+            journal_reserved <= 1'b0;
+        end else begin
+            journal_reserved <= journal_reserve;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
             journal_credit <= 8'(JOURNAL_CREDITS);
         end else begin
-            journal_credit <= journal_credit - 8'(journal_reserve) + 8'(journal_released) + 8'(journal_return);
+            journal_credit <= journal_credit - 8'(journal_reserved) + 8'(journal_released) + 8'(journal_return);
         end
     end
 
