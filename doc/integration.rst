@@ -105,7 +105,7 @@ Every transaction is one beat of 32 bytes.
 The block brings out no burst length, size, burst type, lock, cache, protection
 or QoS signal, so tie them at the interconnect to one beat, the full width,
 INCR and your system's defaults.
-Reads use IDs 0 to ``INFLIGHT_ENTRIES`` - 1 (0 to 31 as built) and writes IDs 0
+Reads use IDs 0 to ``INFLIGHT_ENTRIES`` - 1 (0 to 23 as built) and writes IDs 0
 to 7, with at most one transaction outstanding on each ID.
 Responses may return in any order.
 The block never reads a segment while a write of it is outstanding, so the

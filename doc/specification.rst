@@ -16,9 +16,11 @@ The core is one pipeline shared by the three request ports, the fill returns,
 the flush walker and the replays of parked requests.
 Every request has an entry in the in-flight table from the cycle it leaves the
 port register until its response is queued.
-The table has ``INFLIGHT_ENTRIES`` entries, 32 in the first build.
-The requirements allow 24 to 48, and the count is set at the first synthesis to
-the value that comes nearest to 50,000 instances.
+The table has ``INFLIGHT_ENTRIES`` entries, which the requirements allow from 24
+to 48.
+Synthesis at the slow corner gave 55,090 cells with 32 entries and 49,559 with
+24, so the table has 24 entries, the count nearest to the planned 50,000
+instances (run record ``runs/2026-12-20-inflight-size.rst``).
 
 ===== ===================================================================================
 Stage Work

@@ -3,7 +3,7 @@
 module l2p_engine
     import l2p_pkg::*;
 #(
-    parameter int INFLIGHT_ENTRIES = 32
+    parameter int INFLIGHT_ENTRIES = 24
 ) (
     // Clocks and resets
     input  logic         core_clk,
