@@ -25,12 +25,10 @@ foreach folder $::env(SYNTH_INCLUDE) { lappend rtl_options -include $folder }
 read_rtl -top $top {*}$rtl_options {*}$::env(SYNTH_RTL)
 link_design
 
-# Keep the instantiated clock gates, also one whose enable is constant
-set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
-if {[llength $gates]} {
-    set_dont_touch $gates
-}
-puts "synth: [llength $gates] clock gates kept"
+# Turn register enables into the kit's clock gate; the scan step ties their test enable to scan_en
+# Sets of fewer than 32 bits keep their multiplexers, to hold the number of gates that the clock tree
+# must balance to the wide registers (payloads, queues, buffers).
+set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits 32
 
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 

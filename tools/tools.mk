@@ -20,8 +20,9 @@ SYNTH_CELL_LIBS = $(foreach vt,$(SYNTH_VT),$(foreach kind,AO_$(vt)_SS_nldm_21112
 SYNTH_LEFS = $(SYNTH_LEF_DIR)/asap7_tech_1x_201209.lef \
   $(foreach vt,$(SYNTH_VT),$(SYNTH_LEF_DIR)/asap7sc7p5t_28_$(call synth_vt_tag,$(vt))_1x_220121a.lef)
 
-# Flops without a scan twin, latches, scan and gate cells, and the kit's crowded cells
-SYNTH_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* SDF* ICG*
+# Flops without a scan twin, latches, scan cells, clock gates but the one that synthesis inserts, and
+# the kit's crowded cells
+SYNTH_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* SDF* ICGx1_* ICGx2p* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
 
 # Run synthesis with 1 the output folder, 2 the SDC, 3 the RTL files and 4 the include folders
 SYNTH_SCRIPTS = $(TOOLS_DIR)/synth.tcl
