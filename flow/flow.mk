@@ -162,3 +162,15 @@ check-cases:
 
 # Leave the including Makefile's default goal as it was
 .DEFAULT_GOAL := $(FLOW_DEFAULT_GOAL)
+
+# Timing of the placed design in both modes at the slow corner, with placement wires
+REPORT_DIR = $(FLOW_BUILD)/reports
+timing-placed: $(STAMP_DIR)/place.done
+	@mkdir -p $(REPORT_DIR)
+	@for mode in func shift; do \
+	  REPORT_DEF=$(FLOW_BUILD)/placed.def REPORT_MODE=$$mode REPORT_CORNER=SS REPORT_CLOCKS=ideal \
+	  REPORT_MACRO_LEFS='$(MACRO_LEFS)' REPORT_MACRO_LIBS='$(MACRO_LIBS)' \
+	    openroad -no_init -no_splash -exit scripts/report_timing.tcl > $(REPORT_DIR)/placed_$$mode.txt 2>&1 \
+	    || { tail -20 $(REPORT_DIR)/placed_$$mode.txt; exit 1; }; \
+	  grep -E "^(worst slack|tns)" $(REPORT_DIR)/placed_$$mode.txt | sed "s/^/timing-placed: $$mode /"; \
+	done

@@ -37,7 +37,17 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 
-puts "scan_swap: $swapped flops swapped to SDFH"
+# Open every clock gate while the chains shift, since a closed gate would stop its part of a chain
+set gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} { continue }
+    set test_pin [$inst findITerm SE]
+    if {[$test_pin getNet] ne "NULL"} { $test_pin disconnect }
+    $test_pin connect $scan_enable
+    incr gates
+}
+
+puts "scan_swap: $swapped flops swapped to SDFH, $gates clock gates opened by scan_en"
 foreach {master_name} [lsort -unique $kept] {
     puts "scan_swap: [llength [lsearch -all $kept $master_name]] instances of $master_name stay out of the chains"
 }
