@@ -174,3 +174,9 @@ timing-placed: $(STAMP_DIR)/place.done
 	    || { tail -20 $(REPORT_DIR)/placed_$$mode.txt; exit 1; }; \
 	  grep -E "^(worst slack|tns)" $(REPORT_DIR)/placed_$$mode.txt | sed "s/^/timing-placed: $$mode /"; \
 	done
+
+# Picture of the placed design for the README
+picture: $(STAMP_DIR)/place.done
+	mkdir -p doc/images
+	IMAGE_DEF=$(FLOW_BUILD)/placed.def IMAGE_PNG=$(abspath doc/images/l2p_engine_placed.png) IMAGE_MACRO_LEFS='$(MACRO_LEFS)' \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/layout_image.tcl
