@@ -83,6 +83,7 @@ module l2p_axi_memory
   int w_ready_percent = 100;
   int read_failures[logic [39:0]];
   int write_failures[logic [39:0]];
+  int every_write_failures = 0;
 
   // what happened, for the bench to drain
   write_event_t write_events[$];
@@ -150,6 +151,14 @@ module l2p_axi_memory
 
   function automatic void fail_writes(logic [39:0] address, int count);
     write_failures[{address[39:5], 5'd0}] = count;
+  endfunction
+
+  // Fail each beat address the given number of times from its first write on;
+  // zero ends this and drops the counts left.
+  function automatic void fail_every_write(int count);
+    every_write_failures = count;
+    if (count == 0)
+      write_failures.delete();
   endfunction
 
   function automatic bit pop_write(output logic [39:0] address, output logic [255:0] data, output logic [31:0] strobe,
@@ -281,6 +290,8 @@ module l2p_axi_memory
           next_bvalid = 1;
           next_bid = item.id;
           failing = 0;
+          if (every_write_failures > 0 && !write_failures.exists(key))
+            write_failures[key] = every_write_failures;
           if (write_failures.exists(key))
             failing = write_failures[key] > 0;
           if (failing) begin

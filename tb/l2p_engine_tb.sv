@@ -294,6 +294,8 @@ module l2p_engine_tb;
   logic [287:0] failed_data[logic [39:0]];
   int failed_count[logic [39:0]];
   int writes_given_up = 0;
+  logic [287:0] given_up_data[logic [39:0]];
+  longint given_up_cycle[logic [39:0]];
 
   // firmware that consumes the journal
   bit firmware_on = 0;
@@ -611,6 +613,11 @@ module l2p_engine_tb;
       if (trace)
         $display("%0d: write %010h strobes %08h %s data %064h", cycle, address, strobe, ok ? "ok" : "failed", data);
 
+      // a beat is sent at most four times
+      if (given_up_data.exists(key) && !reset_window && cycle - given_up_cycle[key] < 400
+          && given_up_data[key] == {strobe, data})
+        fail($sformatf("write of %010h sent again after its fourth failure", key));
+
       // a write sent again keeps its data
       if (failed_data.exists(key) && !reset_window)
         if (failed_data[key] != {strobe, data})
@@ -622,6 +629,8 @@ module l2p_engine_tb;
           failed_count[key] = 1;
         failed_data[key] = {strobe, data};
         if (failed_count[key] >= 4) begin
+          given_up_data[key] = failed_data[key];
+          given_up_cycle[key] = cycle;
           failed_data.delete(key);
           failed_count.delete(key);
           writes_given_up++;
@@ -995,6 +1004,15 @@ module l2p_engine_tb;
 
   task automatic check_counters(input int limit);
     finish_operations(post(OP_COUNTERS, '0, 32'(limit)));
+  endtask
+
+  task automatic check_counter_range(input int first, input int count);
+    int id;
+    for (int index = first; index < first + count; index++) begin
+      void'(post(OP_WRITE, REG_COUNTER_INDEX, 32'(index)));
+      id = post(OP_CHECK, REG_COUNTER_DATA, '0);
+    end
+    finish_operations(id);
   endtask
 
   task automatic flush_wait(input bit strict = 1);
@@ -1491,6 +1509,22 @@ module l2p_engine_tb;
       wait_idle();
     end
 
+    progress("lone lookup miss");
+    begin
+      logic [31:0] lba = make_lba(3050, 201, 2);
+      segment_fill(lba);
+      wait_memory_quiet();
+      wait_cycles(4);
+      measure_begin();
+      void'(issue_lookup(lba));
+      wait_idle();
+      measuring = 0;
+      progress($sformatf("miss latency %0d cycles", worst_hit_latency));
+      if (worst_hit_latency > 5 + memory.read_latency_max + 10)
+        fail($sformatf("lone miss took %0d cycles with a DRAM read latency of %0d", worst_hit_latency,
+                       memory.read_latency_max));
+    end
+
     progress("commit in its port register against a lookup on the other port");
     for (int k = -1; k <= 4; k++) begin
       logic [31:0] first = make_lba(3100 + k, 90 + k, 0);
@@ -1641,6 +1675,26 @@ module l2p_engine_tb;
     firmware_on = 0;
     flush();
     check_counters(16);
+
+    // Every earlier commit found a mapped entry, so these are the only ones
+    // whose credit is not paired with a debit.
+    progress("commits to unmapped LBAs, then a relocation of one");
+    firmware_on = 1;
+    give_run(0, WINDOW + 28'd600, 3);
+    wait_cycles(8);
+    for (int i = 0; i < 6; i++)
+      map_fill(make_lba(700, 40 + i, i % 4), 47'd0);
+    for (int i = 0; i < 6; i++)
+      void'(issue_commit(make_lba(700, 40 + i, i % 4), 100 + 30 * i, 0));
+    wait_idle();
+    check_counter_range(100, 4);
+    check_counter_range(600, 3);
+    void'(issue_relocation(make_lba(700, 42, 2)));
+    wait_idle();
+    check_counter_range(600, 3);
+    check_counter_range(int'(worlds[0].map_get(make_lba(700, 42, 2)) & 47'hfff_ffff) - int'(WINDOW), 2);
+    firmware_on = 0;
+    flush();
     read_status(status);
   endtask
 
@@ -1818,6 +1872,37 @@ module l2p_engine_tb;
       fail("sticky error set after a clean run");
     if (writes_given_up != 3)
       fail($sformatf("%0d writes failed four times, expected 3", writes_given_up));
+
+    // Every beat fails more often than the block retries, so each of the eight
+    // buffer slots must give up on its own beat after the fourth failure.
+    progress("header and journal beats failing five times, all slots busy");
+    core_reset();
+    configure();
+    for (int n = 0; n < 4; n++)
+      give_run(n, WINDOW + 28'(800 + 10 * n), 4);
+    firmware_on = 1;
+    memory.set_latency(6, 10, 30, 34);
+    memory.fail_every_write(5);
+    begin
+      int given_up_before = writes_given_up;
+      int beats;
+      for (int i = 0; i < 24; i++)
+        void'(issue_commit(make_lba(580 + i, 100 + i, 0), 20, i % 4));
+      wait_idle();
+      wait_status(STATUS_STICKY_ERROR, 1);
+      foreach (worlds[w])
+        worlds[w].sticky_error = 1;
+      wait_memory_quiet();
+      beats = writes_given_up - given_up_before;
+      progress($sformatf("%0d beats given up", beats));
+      if (beats < 4)
+        fail($sformatf("only %0d beats failed four times", beats));
+    end
+    memory.fail_every_write(0);
+    memory.set_latency(6, 10, 6, 12);
+    firmware_on = 0;
+    core_reset();
+    configure();
   endtask
 
   // random traffic that keeps DRAM busy for a reset
