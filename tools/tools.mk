@@ -48,3 +48,6 @@ EQUIV_VT ?= LVT RVT SLVT
 EQUIV_LIBS = $(foreach vt,$(EQUIV_VT),$(foreach kind,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(SYNTH_LIB_DIR)/asap7sc7p5t_$(kind))) $(MACRO_LIBS)
 equiv_command = tclsh $(TOOLS_DIR)/equiv_job.tcl $(1) $(2) $(3) $(DESIGN_TOP) '$(EQUIV_LIBS)' '$(4)' '$(5)' \
   && cd $$(realpath $(1)) && $(EQUIV_EXE) --config job.yaml
+
+# Four-state simulation with 1 the file list, 2 the top, 3 the seed and 4 the plusargs
+sim_command = $(SIM_EXE) sim --timescale 1ns/1ps -f $(1) --top $(2) --seed $(3) $(4)
