@@ -2,13 +2,14 @@
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/checks.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 SIGNOFF_CONFIG = signoff/l2p_engine.toml
 SIGNOFF_OUT = $(BUILD_DIR)/signoff
 
-.PHONY: all ci bench mutants early model signoff clean
+.PHONY: all ci bench mutants early model signoff own-checks clean
 
 all: place
 
@@ -27,8 +28,26 @@ early: $(STAMP_DIR)/place.done
 model:
 	$(MAKE) -C model model
 
+# Whole sign-off from the final layout, then the project's own scripts
+# Every script runs even when an earlier one fails, and the target fails if any did.
+signoff: final
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/full || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+OWN_CHECKS = scan-shift reset-x clock-report slvt-share check-withdrawn check-floorplan
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "own-checks: $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: FAIL$$failed"; exit 1; fi; \
+	echo "own-checks: all passed"
+
 # Landing check
-ci: mutants check-cases place check-floorplan equiv early
+ci: mutants check-cases check-cases-sim reset-x place check-floorplan equiv early
 	@echo "ci: all checks passed"
 
 clean:

@@ -56,7 +56,7 @@ $(STAMP_DIR)/$(1).inputs: FORCE $(if $(3),| $(STAMP_DIR)/$(3).done)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: $(1) inputs changed"; fi
 endef
 
-.PHONY: FORCE synth floorplan place cts route final macro-list check-withdrawn check-floorplan check-cases equiv
+.PHONY: FORCE synth floorplan place cts route final macro-list check-withdrawn check-floorplan check-cases check-cases-slvt equiv timing-placed picture clock-report slvt-share
 FORCE:
 
 # Macro list without the withdrawn shape
@@ -180,3 +180,24 @@ picture: $(STAMP_DIR)/place.done
 	mkdir -p doc/images
 	IMAGE_DEF=$(FLOW_BUILD)/placed.def IMAGE_PNG=$(abspath doc/images/l2p_engine_placed.png) IMAGE_MACRO_LEFS='$(MACRO_LEFS)' \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/layout_image.tcl
+
+# Sign-off scripts of the project on the final layout
+FINAL_DEF = $(FLOW_BUILD)/final/$(DESIGN_TOP).def
+clock-report: $(STAMP_DIR)/final.done
+	@mkdir -p $(REPORT_DIR)
+	REPORT_DEF=$(FINAL_DEF) REPORT_CORNER=SS REPORT_PARASITICS=extracted \
+	  REPORT_MACRO_LEFS='$(MACRO_LEFS)' REPORT_MACRO_LIBS='$(MACRO_LIBS)' \
+	  openroad -no_init -no_splash -threads $(TOOL_THREADS) -exit scripts/clock_report.tcl > $(REPORT_DIR)/clock_report.txt 2>&1; \
+	  status=$$?; grep "^clock_report:" $(REPORT_DIR)/clock_report.txt; exit $$status
+
+slvt-share: $(STAMP_DIR)/final.done
+	SHARE_DEF=$(FINAL_DEF) SHARE_MACRO_LEFS='$(MACRO_LEFS)' \
+	  openroad -no_init -no_splash -exit scripts/slvt_share.tcl 2>&1 | grep "^slvt_share:"; exit $${PIPESTATUS[0]}
+
+# The SLVT share check must fail on a layout that is mostly SLVT
+check-cases: check-cases-slvt
+check-cases-slvt:
+	@if SHARE_DEF=tests/cases/slvt_heavy.def SHARE_MACRO_LEFS='$(MACRO_LEFS)' \
+	    openroad -no_init -no_splash -exit scripts/slvt_share.tcl > $(BUILD_DIR)/check_cases_slvt.log 2>&1; then \
+	  echo "check-cases: the SLVT share check passed tests/cases/slvt_heavy.def"; exit 1; \
+	else echo "check-cases: the SLVT share check fails on tests/cases/slvt_heavy.def, as it must"; fi

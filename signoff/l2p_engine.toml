@@ -40,3 +40,39 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are put in after the floorplan and stitched after global placement"
+
+# Port bits that the interface leaves unused
+[[allow]]
+what = "unread_input"
+names = ["commit_data[43]", "commit_data[44]", "commit_data[45]", "commit_data[46]", "commit_data[47]", "commit_data[48]", "commit_data[49]", "commit_data[50]", "commit_data[51]", "commit_data[52]", "commit_data[53]", "commit_data[54]", "commit_data[55]", "relocation_data[116]", "relocation_data[117]", "relocation_data[118]", "relocation_data[119]", "m_axi_bresp[0]", "m_axi_rresp[0]"]
+reason = "reserved request fields that the interface document says are ignored, and the low bit of the AXI responses, since only SLVERR and DECERR (bit 1) count as failures"
+
+# Every write is one beat, so WLAST is always high
+[[allow]]
+what = "constant_output"
+names = ["m_axi_wlast"]
+reason = "every AXI write of the block is a single beat, so WLAST is held high as AXI4 requires"
+
+# Reset inputs
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "axi_rst_n", "ring_rst_n"]
+reason = "each reset input asserts asynchronously and is released through its own synchronizer in its domain"
+
+# Handshake levels of the register node
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.core_request_q", "u_ring_node.core_side_reset_q", "u_ring_node.ring_hold_q"]
+reason = "reset and hold levels exchanged by the ring and core halves of the register node, each through a two-flop synchronizer"
+
+# Pointers of the two register FIFOs
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.u_write_queue.write_gray", "u_ring_node.u_write_queue.read_gray", "u_ring_node.u_update_queue.write_gray", "u_ring_node.u_update_queue.read_gray"]
+reason = "Gray-coded FIFO pointers, which change by one bit a step, through two-flop synchronizers"
+
+# Words of the two register FIFOs
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_write_queue.words", "u_ring_node.u_update_queue.words"]
+reason = "a FIFO word is read only after the synchronized write pointer shows it, and stays unchanged until the synchronized read pointer passes it"
