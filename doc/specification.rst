@@ -162,9 +162,15 @@ A group of four records, or the last part of a group when the page closes, is
 read from the RAM and sent as one beat.
 A stream's slot is written again only after the beat that holds it has been
 handed to the AXI manager.
-The RAM then takes one write and one read for every commit, which is its whole
-port at one commit every two cycles: the record is written in the cycle after
-the commit leaves I1, and group reads take every other cycle.
+The record that completes a group (its fourth record, a spill or a page close)
+is not written to the RAM.
+It is held in a register beside the group's queue entry and joins the beat when
+the group is read.
+A group of n records then costs n - 1 writes and n - 1 reads, so the RAM keeps
+spare cycles at one commit every two cycles and the group queue drains even
+after a run of spills and page closes.
+With every record going through the RAM, the port was full and a backlog built
+at page closes stalled commits (run record ``runs/2026-12-20-commit-rate.rst``).
 
 Live-byte counters
 ~~~~~~~~~~~~~~~~~~

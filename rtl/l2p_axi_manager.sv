@@ -405,22 +405,32 @@ module l2p_axi_manager #(
         end
     end
 
+    // Hold the checks off until the first reset
+    // The start value is for simulation. Only the assertions read the flag, so synthesis removes it.
+    logic before_reset = 1'b1;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            before_reset <= 1'b0;
+        end
+    end
+
     // Send a slot only when it is not outstanding
-    slot_not_outstanding: assert property (@(posedge clk) disable iff (reset)
+    slot_not_outstanding: assert property (@(posedge clk) disable iff (reset || before_reset)
         !issue || slot_valid[send_slot] && slot_send[send_slot]);
 
     // Raise W alone only after its AW was taken
-    data_after_address: assert property (@(posedge clk) disable iff (reset)
+    data_after_address: assert property (@(posedge clk) disable iff (reset || before_reset)
         aw_valid || !w_valid || $past(aw_valid && m_axi_awready) || $past(w_valid && !aw_valid));
 
     // Expect every write response
-    write_response_expected: assert property (@(posedge clk) disable iff (reset)
+    write_response_expected: assert property (@(posedge clk) disable iff (reset || before_reset)
         !b_valid || b_known);
 
     // Keep the read count in range
-    reads_in_range: assert property (@(posedge clk) disable iff (reset)
+    reads_in_range: assert property (@(posedge clk) disable iff (reset || before_reset)
         reads_outstanding <= READ_COUNT_BITS'(ENTRIES));
-    read_response_expected: assert property (@(posedge clk) disable iff (reset)
+    read_response_expected: assert property (@(posedge clk) disable iff (reset || before_reset)
         !r_taken || reads_outstanding != '0 || ar_taken);
 
 endmodule

@@ -74,6 +74,16 @@ module l2p_commit
         end
     end
 
+    // Hold the checks off until the first reset
+    // The start value is for simulation. Only the assertions read the flag, so synthesis removes it.
+    logic before_reset = 1'b1;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            before_reset <= 1'b0;
+        end
+    end
+
     // Output register and four-entry queue for each port
     logic [2:0] port_ready;
     logic [2:0] port_valid;
@@ -153,7 +163,7 @@ module l2p_commit
         assign port_data[p] = 58'(out_data);
         assign response_held[p] = count + 3'(out_valid);
 
-        a_queue_room: assert property (@(posedge clk) disable iff (reset)
+        a_queue_room: assert property (@(posedge clk) disable iff (reset || before_reset)
             !(push) || (count != 3'd4 || take_queue));
     end
 

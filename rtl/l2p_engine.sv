@@ -623,8 +623,18 @@ module l2p_engine
         .issue_op         (issue_op)
     );
 
+    // Hold the checks off until the first reset
+    // The start value is for simulation. Only the assertions read the flag, so synthesis removes it.
+    logic before_reset = 1'b1;
+
+    always_ff @(posedge core_clk) begin
+        if (reset) begin
+            before_reset <= 1'b0;
+        end
+    end
+
     // No read of a segment that waits for its writeback
-    a_no_read_of_writeback: assert property (@(posedge core_clk) disable iff (reset)
+    a_no_read_of_writeback: assert property (@(posedge core_clk) disable iff (reset || before_reset)
         !(rd_req_valid && writeback_busy && rd_req_addr == wr_req_addr[0]));
 
 endmodule

@@ -492,15 +492,25 @@ module l2p_inflight
         return found;
     endfunction
 
-    a_one_owner: assert property (@(posedge clk) disable iff (reset)
+    // Hold the checks off until the first reset
+    // The start value is for simulation. Only the assertions read the flag, so synthesis removes it.
+    logic before_reset = 1'b1;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            before_reset <= 1'b0;
+        end
+    end
+
+    a_one_owner: assert property (@(posedge clk) disable iff (reset || before_reset)
         !(outcome_valid && outcome == OUTCOME_OWNER) || !other_owner(outcome_entry));
 
     for (genvar k = 0; k < ENTRIES; k++) begin : g_check
-        a_read_owner: assert property (@(posedge clk) disable iff (reset)
+        a_read_owner: assert property (@(posedge clk) disable iff (reset || before_reset)
             !(read_request[k]) || (state[k] == ENTRY_PARK_FILL || state[k] == ENTRY_PARK_SET));
-        a_owner_once: assert property (@(posedge clk) disable iff (reset)
+        a_owner_once: assert property (@(posedge clk) disable iff (reset || before_reset)
             !(owner_onehot[k]) || (!fill_pending[k]));
-        a_fill_expected: assert property (@(posedge clk) disable iff (reset)
+        a_fill_expected: assert property (@(posedge clk) disable iff (reset || before_reset)
             !(fill_arrive_onehot[k]) || (fill_pending[k] && !read_request[k]));
     end
 

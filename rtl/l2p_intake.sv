@@ -232,7 +232,17 @@ module l2p_intake
         end
     end
 
-    a_response_credit: assert property (@(posedge clk) disable iff (reset)
+    // Hold the checks off until the first reset
+    // The start value is for simulation. Only the assertions read the flag, so synthesis removes it.
+    logic before_reset = 1'b1;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            before_reset <= 1'b0;
+        end
+    end
+
+    a_response_credit: assert property (@(posedge clk) disable iff (reset || before_reset)
         response_count[0] <= 4'(RESPONSE_SLOTS) && response_count[1] <= 4'(RESPONSE_SLOTS)
         && response_count[2] <= 4'(RESPONSE_SLOTS));
 
@@ -440,7 +450,7 @@ module l2p_intake
         end
     end
 
-    a_journal_credit: assert property (@(posedge clk) disable iff (reset)
+    a_journal_credit: assert property (@(posedge clk) disable iff (reset || before_reset)
         journal_credit <= 8'(JOURNAL_CREDITS));
 
 endmodule

@@ -282,14 +282,24 @@ module l2p_journal (
         end
     end
 
+    // Hold the checks off until the first reset
+    // The start value is for simulation. Only the assertions read the flag, so synthesis removes it.
+    logic before_reset = 1'b1;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            before_reset <= 1'b0;
+        end
+    end
+
     // Keep the window, the RAM and the answers in range
-    window_in_range: assert property (@(posedge clk) disable iff (reset)
+    window_in_range: assert property (@(posedge clk) disable iff (reset || before_reset)
         in_flight <= 4'(WINDOW));
-    ram_in_range: assert property (@(posedge clk) disable iff (reset)
+    ram_in_range: assert property (@(posedge clk) disable iff (reset || before_reset)
         ram_count <= 8'(RAM_RECORDS));
-    answers_expected: assert property (@(posedge clk) disable iff (reset)
+    answers_expected: assert property (@(posedge clk) disable iff (reset || before_reset)
         !answer || unanswered != '0 && wr_done_cookie - write_seq < 4'(WINDOW));
-    gather_room: assert property (@(posedge clk) disable iff (reset)
+    gather_room: assert property (@(posedge clk) disable iff (reset || before_reset)
         !rec_valid || gather_kept != 3'd4);
 
 endmodule

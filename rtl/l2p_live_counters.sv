@@ -350,10 +350,20 @@ module l2p_live_counters (
         end
     end
 
+    // Hold the checks off until the first reset
+    // The start value is for simulation. Only the assertions read the flag, so synthesis removes it.
+    logic before_reset = 1'b1;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            before_reset <= 1'b0;
+        end
+    end
+
     // Keep the update rate and the queue depth
-    update_rate: assert property (@(posedge clk) disable iff (reset)
+    update_rate: assert property (@(posedge clk) disable iff (reset || before_reset)
         !(upd_valid && update_pending && !update_credit));
-    queue_in_range: assert property (@(posedge clk) disable iff (reset)
+    queue_in_range: assert property (@(posedge clk) disable iff (reset || before_reset)
         queue_count[0] <= 5'(DEPTH) && queue_count[1] <= 5'(DEPTH));
 
 endmodule

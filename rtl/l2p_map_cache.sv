@@ -173,6 +173,16 @@ module l2p_map_cache
         end
     end
 
+    // Hold the checks off until the first reset
+    // The start value is for simulation. Only the assertions read the flag, so synthesis removes it.
+    logic before_reset = 1'b1;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            before_reset <= 1'b0;
+        end
+    end
+
     logic [3:0][255:0] bank_rdata;
     logic [31:0]       tag_rdata;
 
@@ -190,7 +200,7 @@ module l2p_map_cache
             .rdata (bank_rdata[b])
         );
 
-        a_bank_port: assert property (@(posedge clk) disable iff (reset)
+        a_bank_port: assert property (@(posedge clk) disable iff (reset || before_reset)
             !(bank_write && read_enable && m0_set[1:0] == 2'(b)));
     end
 
@@ -203,7 +213,7 @@ module l2p_map_cache
         .rdata (tag_rdata)
     );
 
-    a_tag_port: assert property (@(posedge clk) disable iff (reset)
+    a_tag_port: assert property (@(posedge clk) disable iff (reset || before_reset)
         !(w_write_tag && read_enable));
 
     // Compare the sets a cycle early, since the op in M2 is the one in W when these reach M1 and M2
@@ -570,7 +580,7 @@ module l2p_map_cache
         end
     end
 
-    a_writeback_room: assert property (@(posedge clk) disable iff (reset)
+    a_writeback_room: assert property (@(posedge clk) disable iff (reset || before_reset)
         !(writeback_load) || (!wb_valid));
 
     // Flush walker

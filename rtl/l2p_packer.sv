@@ -59,6 +59,7 @@ module l2p_packer
         logic [27:0] page;
         logic [2:0]  group;
         logic [2:0]  count;
+        logic        last_held;
     } group_t;
 
     group_t     queue [QUEUE_DEPTH];
@@ -235,6 +236,7 @@ module l2p_packer
             push_group.page = start_page;
             push_group.group = record_slot[4:2];
             push_group.count = 3'(record_slot[1:0]) + 3'd1;
+            push_group.last_held = 1'b1;
         end else if (close_step && flush_push) begin
             push = 1'b1;
             push_group.stream = close_stream;
@@ -247,6 +249,20 @@ module l2p_packer
 
     logic       hand_over;
     logic [2:0] hand_over_stream;
+
+    // Count a new group against its stream one cycle after the commit
+    // The commit after it leaves I1 two cycles later at the earliest, so room already sees the count.
+    logic [7:0] group_opened;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            group_opened <= '0;
+        end else begin
+            for (int i = 0; i < 8; i++) begin
+                group_opened[i] <= new_group && s == 3'(i);
+            end
+        end
+    end
 
     // Update the stream state
     // A run written in the cycle in which a commit takes the previous run becomes the next run.
@@ -290,7 +306,7 @@ module l2p_packer
             end
             for (int i = 0; i < 8; i++) begin
                 free_groups[i] <= free_groups[i]
-                    - 4'(new_group && s == 3'(i))
+                    - 4'(group_opened[i])
                     + 4'(hand_over && hand_over_stream == 3'(i));
             end
         end
@@ -300,18 +316,37 @@ module l2p_packer
     assign page_open = has_page;
 
     // Record write in the cycle after the commit leaves I1
+    // The record that completes a group goes to a register beside its queue entry instead of the RAM.
+    // Skipping its write and read leaves the RAM spare cycles, so the group queue drains at the full
+    // commit rate.
+    logic        record_taken;
+    logic        record_last;
     logic        record_write;
+    logic        record_held;
     logic [7:0]  record_address;
     logic [63:0] record_data;
+    logic [2:0]  record_entry;
+    logic [50:0] held_record [QUEUE_DEPTH];
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            record_write <= 1'b0;
+            record_taken <= 1'b0;
         end else begin
-            record_write <= take && !no_run;
+            record_taken <= take && !no_run;
         end
+        record_last <= record_push;
         record_address <= {s, record_group, record_slot[1:0]};
         record_data <= {13'd0, spill, commit_size, offset, commit_lba};
+        record_entry <= queue_tail;
+    end
+
+    assign record_write = record_taken && !record_last;
+    assign record_held = record_taken && record_last;
+
+    always_ff @(posedge clk) begin
+        if (record_held) begin
+            held_record[record_entry] <= record_data[50:0];
+        end
     end
 
     // Group queue
@@ -334,8 +369,11 @@ module l2p_packer
     end
 
     // Read the records of the group at the queue head, one a cycle between record writes
+    // A held last record needs no RAM cycle. It is taken in the return cycle, by which time it has
+    // been written even when its group was pushed in the cycle before the read.
     group_t     head_group;
     logic [1:0] read_index;
+    logic       read_held;
     logic       read_issue;
     logic       read_last;
     logic       read_target;
@@ -345,17 +383,20 @@ module l2p_packer
     logic [1:0] return_lane;
     logic       return_last;
     logic       return_target;
+    logic       return_held;
+    logic [2:0] return_entry;
     group_t     return_group;
     logic [1:0] beat_valid;
     logic       send_index;
 
     assign head_group = queue[queue_head];
     assign read_last = 3'(read_index) + 3'd1 == head_group.count;
+    assign read_held = read_last && head_group.last_held;
 
     // Two beat registers take turns, so that a group is read while the previous beat waits for the AXI manager
     always_comb begin
         read_issue = 1'b0;
-        if (queue_count != 4'd0 && !record_write) begin
+        if (queue_count != 4'd0 && (!record_write || read_held)) begin
             read_issue = read_index != 2'd0 || !beat_valid[next_target];
         end
     end
@@ -379,6 +420,8 @@ module l2p_packer
         end
         return_lane <= read_index;
         return_last <= read_last;
+        return_held <= read_held;
+        return_entry <= queue_head;
         return_target <= first_target;
         return_group <= head_group;
     end
@@ -390,15 +433,18 @@ module l2p_packer
     end
 
     logic [63:0] ram_rdata;
+    logic [63:0] return_record;
 
     l2p_sram_256x64 u_headers (
         .clk   (clk),
-        .ce    (record_write || read_issue),
+        .ce    (record_write || read_issue && !read_held),
         .we    (record_write),
         .addr  (record_write ? record_address : {head_group.stream, head_group.ring_group, read_index}),
         .wdata (record_data),
         .rdata (ram_rdata)
     );
+
+    assign return_record = return_held ? {13'd0, held_record[return_entry]} : ram_rdata;
 
     // Assemble the beats
     logic [1:0][255:0] beat_data;
@@ -440,7 +486,7 @@ module l2p_packer
                 end
                 for (int lane = 0; lane < 4; lane++) begin
                     if (return_lane == 2'(lane)) begin
-                        data[64 * lane +: 64] <= ram_rdata;
+                        data[64 * lane +: 64] <= return_record;
                     end
                 end
                 address <= {header_base + 35'({return_group.page, return_group.group}), 5'd0};
@@ -471,9 +517,19 @@ module l2p_packer
     assign close_busy = close_active || queue_count != 4'd0 || read_index != 2'd0 || return_valid
                      || beat_valid != 2'b00 || outstanding != 10'd0;
 
-    a_single_push: assert property (@(posedge clk) disable iff (reset)
+    // Hold the checks off until the first reset
+    // The start value is for simulation. Only the assertions read the flag, so synthesis removes it.
+    logic before_reset = 1'b1;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            before_reset <= 1'b0;
+        end
+    end
+
+    a_single_push: assert property (@(posedge clk) disable iff (reset || before_reset)
         !(take && close_active));
-    a_queue_room: assert property (@(posedge clk) disable iff (reset)
+    a_queue_room: assert property (@(posedge clk) disable iff (reset || before_reset)
         !(push) || (queue_count < 4'(QUEUE_DEPTH) || pop));
 
 endmodule
