@@ -34,15 +34,15 @@ export GDS_ALLOW_EMPTY = fake.*
 # Utilization counts standard cells at scan-flop area plus macros, over the core area.
 #   macros (LEF outlines): 4 x 33.25 x 46.80 + 8.36 x 42.00 + 2 x 8.36 x 33.60
 #                          + 16.72 x 42.00 + 16.72 x 21.60 = 8,200.7 um2
-#   cells (first full synthesis): 9,991 um2, with 18,566 DFFHQN flops
-#   scan flops: 18,566 x (0.3645 - 0.2916) = 1,353 um2 more, so 11,345 um2
-#   core at 53%: (8,200.7 + 11,345) / 0.53 = 36,879 um2
-#   at 1.6:1: width sqrt(36,879 x 1.6) = 242.9 um, height 151.8 um
-#   on the grid: 4,498 sites of 0.054 um by 562 rows of 0.27 um = 242.892 x 151.74 um (53.0%)
+#   cells (synthesis with 24 in-flight entries): 8,679.2 um2, with 17,969 DFFHQN flops
+#   scan flops: 17,969 x (0.3645 - 0.2916) = 1,310 um2 more, so 9,989 um2
+#   core at 53%: (8,200.7 + 9,989) / 0.53 = 34,320 um2
+#   at 1.6:1: width sqrt(34,320 x 1.6) = 234.3 um, height 146.5 um
+#   on the grid: 4,339 sites of 0.054 um by 543 rows of 0.27 um = 234.306 x 146.61 um (53.0%)
 # The core starts 2.16 um in from the die, so that a macro flush with a core edge has its M4 pins on
 # track (2.16 um is a multiple of both the row height and the M4 pitch).
-export CORE_AREA = 2.16 2.16 245.052 153.9
-export DIE_AREA = 0 0 247.212 156.06
+export CORE_AREA = 2.16 2.16 236.466 148.77
+export DIE_AREA = 0 0 238.626 150.93
 
 # Floorplan hooks
 # Macros and pins are placed together by query, before the taps and the grid. With the footprint hook
