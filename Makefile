@@ -13,12 +13,12 @@ SIGNOFF_OUT = $(BUILD_DIR)/signoff
 
 all: place
 
-# Function checks on the sources: lock, design description, every bench run, and the mutants
+# Function checks on the sources: lock, design description, every bench run, coverage and the mutants
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
 mutants:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/mutants
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/mutants
 
 # Constraints and taps on the placed design
 early: $(STAMP_DIR)/place.done
