@@ -435,8 +435,8 @@ The SRAM clock pins are disconnected before the tree is built and joined to the
 register tree afterwards, each to the nearest ungated leaf net of its clock.
 The builder would otherwise put the macros on a tree of their own, clocked well
 ahead of the registers.
-The integrated clock gates (``ICGx1`` class, behind the clock-gate wrapper) are
-balanced by the builder like any other branch.
+The integrated clock gates (``ICGx2_ASAP7_75t_L``) are balanced by the builder
+like any other branch.
 A hand-placed trunk is tried only if this tree misses the insertion cap,
 because a trunk leaves gated branches unbalanced.
 
@@ -508,8 +508,19 @@ Chains 0 to 6 hold the core flip-flops, balanced by length, and shift on
 ``core_clk``.
 Both clocks shift at 100 MHz.
 
-The RTL has no scan logic other than the test enable of the clock gates, which
-is ``scan_en``, so every gated clock runs during shift.
+The RTL has no scan logic and no clock gates.
+Its wide registers are written with plain enables, and synthesis turns the
+enable of every register set of 32 bits or more into the kit's clock gate, about
+400 of them.
+The scan step connects the test enable of every gate to ``scan_en``, so every
+gated clock runs during shift.
+The first RTL instantiated the gate cell behind a clock-gate wrapper.
+The gates were moved into synthesis while a difference between two simulations
+of the RTL was being chased, which then proved to have another cause (a
+part-select write read differently by two front ends).
+They were left there, because plain enables keep every RTL simulation free of
+gated clocks, synthesis gates every wide register set and not only those chosen
+by hand, and equivalence checking proves each gate as an enable.
 The flow replaces each flip-flop with ``SDFH``, the kit's scan flip-flop, after
 the floorplan, adds ``scan_in`` and ``scan_out``, and stitches the chains by
 location after global placement.

@@ -44,6 +44,12 @@ foreach pin [concat $sink_pins $macro_pins] {
     if {[lsearch -exact $macro_pins $pin] >= 0} { incr macro_sinks }
     if {$lowest eq "" || $arrival < $lowest} { set lowest $arrival; set lowest_pin [get_full_name $pin] }
     if {$highest eq "" || $arrival > $highest} { set highest $arrival; set highest_pin [get_full_name $pin] }
+    set kind [expr {[lsearch -exact $macro_pins $pin] >= 0 ? "sram" : "register"}]
+    if {![info exists kind_low($kind)] || $arrival < $kind_low($kind)} { set kind_low($kind) $arrival }
+    if {![info exists kind_high($kind)] || $arrival > $kind_high($kind)} { set kind_high($kind) $arrival }
+}
+foreach kind [lsort [array names kind_low]] {
+    puts [format "clock_report: %s clock pins from %.1f to %.1f ps" $kind $kind_low($kind) $kind_high($kind)]
 }
 if {$sinks == 0 || $macro_sinks == 0} {
     puts "clock_report: FAIL found $sinks core_clk sinks, $macro_sinks of them SRAM clock pins"
