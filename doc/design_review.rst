@@ -354,3 +354,64 @@ Review of the changed plan
        needs it, the status precedence is stated, and the flush closes every
        open page.
      - ``+test=pages``, ``+test=errors``, ``+test=flush``
+
+Review of the later changes
+---------------------------
+
+Two changes came after the changed plan: the clock gates moved from the RTL into
+synthesis, and the last record of each header group is held in a register
+instead of the header RAM.
+The review of these two changes found the cases below; nothing was simulated
+for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 37 15
+
+   * - Ref
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A page that closes without a record of its own (the next block does not
+       fit in the last page of the run, or a flush) has its last record in the
+       RAM already, so a group built only from the held register would carry a
+       stale or missing record.
+     - serious
+     - Each queued group carries a bit that says whether its last record is
+       held; a group closed without a record reads all of its records from the
+       RAM.
+     - ``+test=pages``, ``+test=flush``, which compare every header slot in
+       DRAM
+   * - C2
+     - A clock gate that opens on the write enable alone would keep a register
+       with a synchronous reset from being reset.
+     - serious
+     - None needed: synthesis gates on the whole load condition. Equivalence of
+       the placed netlist with the RTL, resets included, is proved in the
+       landing check.
+     - equivalence in ``make ci``
+   * - C3
+     - A flush that sent the last group of a page whose fourth record completed
+       it would send the group twice, the second time with no copy of the held
+       record.
+     - minor
+     - The flush queues a group only when the page's record count is not a
+       multiple of four.
+     - ``+test=flush``
+   * - C4
+     - A flush can report done while a header group handed over before it is
+       still waiting for its write response, for example with a DRAM write
+       latency of 300 cycles.
+     - minor
+     - Open: whether the flush also waits for every header beat already handed
+       over is not yet checked in the RTL, and no bench run uses such a long
+       write latency.
+     - not covered
+   * - C5
+     - A core reset discards header records and journal records that are not
+       yet written, which the interface did not list.
+     - minor
+     - The interface now lists them among what a core reset discards.
+     - ``+test=core_reset`` (records before the reset are not checked)

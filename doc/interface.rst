@@ -524,8 +524,9 @@ with all strobes zero, and the responses of every outstanding ID are taken.
 The rest of the core is then reset, or after 4,096 cycles if responses stop
 coming; the block then takes it that the interconnect was reset too, and a
 response that comes later is not expected.
-The reset discards the cache, including changed segments, the queued responses
-and every request in flight, which get no response.
+The reset discards the cache, including changed segments, the queued responses,
+every request in flight, which gets no response, and the header and journal
+records that are not yet written to DRAM.
 It returns the registers, the streams, the journal pointers and the counters to
 their reset values.
 After the reset ends, the block clears its counters, which takes about 130
