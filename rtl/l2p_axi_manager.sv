@@ -231,11 +231,43 @@ module l2p_axi_manager #(
     end
 
     // Pick a write source round robin
+    // The candidate is kept unsigned and the request vector padded to four, so that no read passes
+    // the end of an array and synthesis cannot pick its own value there.
+    logic [3:0] source_valid;
+    logic [2:0] source_candidate;
+
+    assign source_valid = {1'b0, wr_req_valid};
+
     always_comb begin
         grant_source = source_pointer;
         for (int k = 2; k >= 0; k--) begin
-            if (wr_req_valid[(int'(source_pointer) + k) % 3]) begin
-                grant_source = 2'((int'(source_pointer) + k) % 3);
+            source_candidate = {1'b0, source_pointer} + k[2:0];
+            if (source_candidate >= 3'd3) begin
+                source_candidate = source_candidate - 3'd3;
+            end
+            if (source_valid[source_candidate[1:0]]) begin
+                grant_source = source_candidate[1:0];
+            end
+        end
+    end
+
+    // Select the granted source
+    logic [39:0]  granted_addr;
+    logic [255:0] granted_data;
+    logic [31:0]  granted_strb;
+    logic [3:0]   granted_cookie;
+
+    always_comb begin
+        granted_addr = '0;
+        granted_data = '0;
+        granted_strb = '0;
+        granted_cookie = '0;
+        for (int k = 0; k < 3; k++) begin
+            if (grant_source == 2'(k)) begin
+                granted_addr = wr_req_addr[k];
+                granted_data = wr_req_data[k];
+                granted_strb = wr_req_strb[k];
+                granted_cookie = wr_req_cookie[k];
             end
         end
     end
@@ -258,13 +290,18 @@ module l2p_axi_manager #(
     end
 
     // Pick a slot to send round robin
+    // Add the offset as an unsigned 3-bit value. A signed index reads slots 4 to 7 as negative in
+    // synthesis, which then never sends them.
+    logic [2:0] send_candidate;
+
     always_comb begin
         send_found = 1'b0;
         send_slot = send_pointer;
         for (int k = SLOTS - 1; k >= 0; k--) begin
-            if (slot_send[3'(int'(send_pointer) + k)]) begin
+            send_candidate = send_pointer + k[2:0];
+            if (slot_send[send_candidate]) begin
                 send_found = 1'b1;
-                send_slot = 3'(int'(send_pointer) + k);
+                send_slot = send_candidate;
             end
         end
     end
@@ -368,11 +405,11 @@ module l2p_axi_manager #(
     always_ff @(posedge clk) begin
         for (int i = 0; i < SLOTS; i++) begin
             if (accept && free_slot == 3'(i)) begin
-                slot_addr[i] <= wr_req_addr[grant_source];
-                slot_data[i] <= wr_req_data[grant_source];
-                slot_strb[i] <= wr_req_strb[grant_source];
+                slot_addr[i] <= granted_addr;
+                slot_data[i] <= granted_data;
+                slot_strb[i] <= granted_strb;
                 slot_source[i] <= grant_source;
-                slot_cookie[i] <= wr_req_cookie[grant_source];
+                slot_cookie[i] <= granted_cookie;
             end
         end
     end

@@ -65,9 +65,9 @@ module l2p_intake
 );
 
     // Credit of a port by its code
-    function automatic logic port_credit(input logic [1:0] port);
-        return (port == PORT_COMMIT && credit_available[0]) || (port == PORT_LOOKUP && credit_available[1])
-            || (port == PORT_RELOCATION && credit_available[2]);
+    function automatic logic port_credit(input logic [1:0] port, input logic [2:0] credit);
+        return (port == PORT_COMMIT && credit[0]) || (port == PORT_LOOKUP && credit[1])
+            || (port == PORT_RELOCATION && credit[2]);
     endfunction
 
     // Two port register slots for each port
@@ -344,7 +344,7 @@ module l2p_intake
     assign stage_change = stage_op.request.port != PORT_LOOKUP;
     assign fill_go = fill_ready && stage_valid && stage_owner && !owner_slot;
     assign stage_go = stage_valid && (!stage_owner || owner_slot)
-                   && port_credit(stage_op.request.port)
+                   && port_credit(stage_op.request.port, credit_available)
                    && bank_free[stage_op.request.lba[3:2]]
                    && (!stage_change || change_allowed);
     assign walk_go = walk_request && bank_free[walk_set[1:0]];
