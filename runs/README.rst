@@ -6,20 +6,93 @@ Timing is at the slow corner (SS) with ideal clocks and placement wire
 estimates unless the stage says otherwise; WNS and TNS are for the ``func``
 mode, and the ``shift`` mode is given where it was run.
 Overflow is the global router's, and DRC the detailed router's count.
-Area is the synthesized cell area without macros.
+Area is the synthesis report's area, which includes the SRAM macros, except for
+the full pass, which gives the placed standard-cell area of the sign-off
+report.
 
-========== ======================== ============== ========= ========== ========= ======== ===== =========== ==========================================
-Date       Run                      Stage reached  WNS (ps)  TNS (ps)   Hold (ps) Overflow DRC   Area (um2)  Record
-========== ======================== ============== ========= ========== ========= ======== ===== =========== ==========================================
-2026-12-20 first RTL, 32 entries    global place   -84       -3,638     --        --       --    9,991       ``2026-12-20-first-placement.rst``
-2026-12-20 32 entries, gated by     synthesis      --        --         --        --       --    17,400.6    ``2026-12-20-inflight-size.rst``
-           synthesis
-2026-12-20 24 entries               synthesis      --        --         --        --       --    16,494.3    ``2026-12-20-inflight-size.rst``
-2026-12-20 24 entries               global place   -95.4     -1,137.3   +20.0     --       --    16,494.3    ``2026-12-20-first-placement.rst``
-2026-12-20 journal credit one       global place   -17.3     -67.8      +20.1     --       --    16,494.3    ``2026-12-20-first-placement.rst``
-           cycle later                             (shift                                                   
-                                                   +870)
-========== ======================== ============== ========= ========== ========= ======== ===== =========== ==========================================
+.. list-table::
+   :header-rows: 1
+
+   * - Date
+     - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 2026-12-20
+     - first RTL, 32 entries
+     - global placement
+     - -84
+     - -3,638
+     - --
+     - --
+     - --
+     - 9,991
+     - ``2026-12-20-first-placement.rst``
+   * - 2026-12-20
+     - 32 entries, gates by synthesis
+     - synthesis
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 17,400.6
+     - ``2026-12-20-inflight-size.rst``
+   * - 2026-12-20
+     - 24 entries
+     - synthesis
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 16,494.3
+     - ``2026-12-20-inflight-size.rst``
+   * - 2026-12-20
+     - 24 entries
+     - global placement
+     - -95.4
+     - -1,137.3
+     - +20.0
+     - --
+     - --
+     - 16,494.3
+     - ``2026-12-20-first-placement.rst``
+   * - 2026-12-20
+     - journal credit a cycle later
+     - global placement
+     - -17.3 (shift +870)
+     - -67.8
+     - +20.1
+     - --
+     - --
+     - 16,494.3
+     - ``2026-12-20-first-placement.rst``
+   * - 2026-12-20
+     - held header record, outline re-derived
+     - global placement
+     - +23.8 (shift +985)
+     - 0
+     - +20.1
+     - --
+     - --
+     - 16,675.1
+     - ``2026-12-20-commit-rate.rst``
+   * - 2026-12-20
+     - full pass on 755f980
+     - GDS and sign-off (routed, SS)
+     - +39.8
+     - 0
+     - +6.8 (FF)
+     - 197
+     - 0
+     - 10,987 (placed cells)
+     - ``2026-12-20-first-signoff.rst``
 
 The area of the first row is the cell area of a synthesis without clock gating
 and is not comparable with the later rows, which give the area figure of the
