@@ -93,6 +93,16 @@ report.
      - 0
      - 10,987 (placed cells)
      - ``2026-12-20-first-signoff.rst``
+   * - 2026-12-20
+     - second layout on 81c410c
+     - GDS, partial sign-off (routed)
+     - met at every corner
+     - 0
+     - met at every corner
+     - 239
+     - 0 antenna
+     - 16,675.1
+     - ``2026-12-20-second-layout.rst``
 
 The area of the first row is the cell area of a synthesis without clock gating
 and is not comparable with the later rows, which give the area figure of the
