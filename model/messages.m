@@ -70,7 +70,7 @@ var
   next_ticket: array [Lba] of Count;
   serving: array [Lba] of Count;
 
--- Helpers
+-- Shared procedures
 
 procedure FreeEntry(e: Entry);
 begin

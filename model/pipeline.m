@@ -127,7 +127,7 @@ begin
   return s % 4;
 end;
 
--- Helpers
+-- Shared procedures
 
 procedure ClearOp(var op: Op);
 begin
