@@ -425,16 +425,22 @@ Clock tree
 ``core_clk`` enters at the south-west corner, under the clock divider of the
 neighboring block.
 The tree builder builds the whole tree from that pin with a skew bound.
-It takes the clock wires' RC from M5, uses buffers of the ``BUFx12`` class, and
-keeps the non-default rule on the root nets.
+It takes the clock wires' RC from M5, uses SLVT buffers of the ``BUFx12``
+class, and keeps the non-default rule on the root nets.
 The farthest sinks are the AXI slices and the east port registers, about
 340 um from the pin along the wires, together with the bank clock pins at the
 north end of each bank.
 
 The SRAM clock pins are disconnected before the tree is built and joined to the
-register tree afterwards, each to the nearest ungated leaf net of its clock.
+register tree afterwards.
 The builder would otherwise put the macros on a tree of their own, clocked well
 ahead of the registers.
+Each SRAM gets a clock buffer of its own beside its clock pins, because one
+macro clock pin (25 fF) loads a leaf as much as about 40 registers do, which
+slows the leaf's edges past the slew limit and delays its registers.
+The buffer's input is taken from the net that feeds one of the leaves within
+40 um of the pin, the one whose registers are clocked nearest the middle of all
+register arrivals of that clock.
 The integrated clock gates (``ICGx2_ASAP7_75t_L``) are balanced by the builder
 like any other branch.
 A hand-placed trunk is tried only if this tree misses the insertion cap,
@@ -443,10 +449,11 @@ because a trunk leaves gated branches unbalanced.
 At the slow corner, insertion delay must be 350 ps or less and skew 80 ps or
 less, both measured over the registers and the SRAM clock pins.
 The cap balances the block against the DRAM controller, which shares the clock.
-A first estimate of the tree is about 300 ps, which leaves 50 ps.
-If the tree misses the cap with LVT buffers, SLVT clock buffers are the
-reserve.
-They are about 1% of the cells and count toward the SLVT share.
+With LVT buffers the routed tree reached 348 ps, 2 ps inside the cap, so the
+tree is built of SLVT buffers, which brought it to 294 ps (run record
+``runs/2026-12-20-clock-tree.rst``).
+They are under 2% of the cells and count toward the SLVT share.
+Every other SLVT cell is barred from the layout steps.
 Sign-off also asks for a clock-pin slew of 60 ps or less at the typical corner.
 
 ``ring_clk`` has its own small tree near the west edge, which reaches the ring

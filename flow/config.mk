@@ -15,8 +15,9 @@ export FLOW_SDC = $(SDC_FILE)
 
 # Libraries
 # Two corners, so that repair sees setup at SS and hold at FF. The flops and the tie, tap and fill
-# cells come from the first threshold named.
-export ASAP7_USE_VT ?= LVT RVT
+# cells come from the first threshold named. SLVT is loaded for the clock buffers only: the other
+# SLVT cells are kept from the layout steps by the flow's list of cells not to use.
+export ASAP7_USE_VT ?= LVT RVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
@@ -65,7 +66,9 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 # Clock tree
 # Port budgets follow the tree, so timing is repaired in the post-CTS hook once the
 # constraints have been read again against the built tree.
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# The tree is built of SLVT buffers, which take about a fifth off each stage, so that the registers at
+# the far corner from the clock pin are reached within the insertion limit.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -26,7 +26,11 @@ CONSTRAINTS = $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
 
 # Cells the layout steps may not choose: flops without a scan twin, latches, clock gates, and the kit's
 # crowded cells. Make passes this on the command line, because the platform overwrites the setting.
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* SDFL* ICG*
+# SLVT cells other than the clock tree's buffers are named one by one, from the kit's cell list.
+FLOW_SLVT_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+FLOW_SLVT_KEPT = BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+FLOW_SLVT_BARRED = $(filter-out $(FLOW_SLVT_KEPT),$(shell sed -n 's/^MACRO \(.*_ASAP7_75t_SL\) *$$/\1/p' $(FLOW_SLVT_LEF)))
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* SDFL* ICG* $(FLOW_SLVT_BARRED)
 
 # The words that decide a stage's result besides its files
 ORFS_WORDS = $(PNR_EXE) $(TOOL_THREADS) $(FLOW_DONT_USE)
@@ -185,14 +189,16 @@ picture: $(STAMP_DIR)/place.done
 FINAL_DEF = $(FLOW_BUILD)/final/$(DESIGN_TOP).def
 clock-report: $(STAMP_DIR)/final.done
 	@mkdir -p $(REPORT_DIR)
-	REPORT_DEF=$(FINAL_DEF) REPORT_CORNER=SS REPORT_PARASITICS=extracted \
+	REPORT_DEF=$(FINAL_DEF) REPORT_CORNER=SS REPORT_PARASITICS=extracted REPORT_SPEF=$(REPORT_DIR)/clock_report.spef \
 	  REPORT_MACRO_LEFS='$(MACRO_LEFS)' REPORT_MACRO_LIBS='$(MACRO_LIBS)' \
 	  openroad -no_init -no_splash -threads $(TOOL_THREADS) -exit scripts/clock_report.tcl > $(REPORT_DIR)/clock_report.txt 2>&1; \
 	  status=$$?; grep "^clock_report:" $(REPORT_DIR)/clock_report.txt; exit $$status
 
 slvt-share: $(STAMP_DIR)/final.done
+	@mkdir -p $(REPORT_DIR)
 	SHARE_DEF=$(FINAL_DEF) SHARE_MACRO_LEFS='$(MACRO_LEFS)' \
-	  openroad -no_init -no_splash -exit scripts/slvt_share.tcl 2>&1 | grep "^slvt_share:"; exit $${PIPESTATUS[0]}
+	  openroad -no_init -no_splash -exit scripts/slvt_share.tcl > $(REPORT_DIR)/slvt_share.txt 2>&1; \
+	  status=$$?; grep "^slvt_share:" $(REPORT_DIR)/slvt_share.txt; exit $$status
 
 # The SLVT share check must fail on a layout that is mostly SLVT
 check-cases: check-cases-slvt

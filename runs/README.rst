@@ -103,6 +103,16 @@ report.
      - 0 antenna
      - 16,675.1
      - ``2026-12-20-second-layout.rst``
+   * - 2026-12-20
+     - own SRAM clock buffers, SLVT tree
+     - detailed route (routed, SS)
+     - +51.9
+     - 0
+     - +8.6 (FF)
+     - 203
+     - 0
+     - --
+     - ``2026-12-20-clock-tree.rst``
 
 The area of the first row is the cell area of a synthesis without clock gating
 and is not comparable with the later rows, which give the area figure of the

@@ -20,7 +20,10 @@ set ::clock_tree_built 1
 read_sdc constraints/l2p_engine_func.sdc
 source $platform/setRC.tcl
 if {$::env(REPORT_PARASITICS) eq "extracted"} {
+    # Load the extracted wires into the timer through a SPEF, which extraction alone does not do
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $::env(REPORT_SPEF)
+    read_spef $::env(REPORT_SPEF)
 } else {
     estimate_parasitics -placement
 }
