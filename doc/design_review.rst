@@ -405,10 +405,12 @@ for it.
        still waiting for its write response, for example with a DRAM write
        latency of 300 cycles.
      - minor
-     - Open: whether the flush also waits for every header beat already handed
-       over is not yet checked in the RTL, and no bench run uses such a long
-       write latency.
-     - not covered
+     - None needed. The flush's wait takes in the packer's count of header
+       beats handed over and not yet answered, as well as the journal's and
+       the writeback's own. Two flushes with 300-cycle writes, each started
+       while eight writes were open, cleared ``STATUS`` [1] only after every
+       write was answered.
+     - ``+test=flush``
    * - C5
      - A core reset discards header records and journal records that are not
        yet written, which the interface did not list.

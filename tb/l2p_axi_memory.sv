@@ -85,6 +85,9 @@ module l2p_axi_memory
   int write_failures[logic [39:0]];
   int every_write_failures = 0;
 
+  // writes whose address was taken and whose response was not
+  int writes_open = 0;
+
   // what happened, for the bench to drain
   write_event_t write_events[$];
   read_event_t read_events[$];
@@ -216,6 +219,7 @@ module l2p_axi_memory
       addresses.delete();
       beats.delete();
       writes.delete();
+      writes_open = 0;
       next_awready = 0;
       next_wready = 0;
       next_arready = 0;
@@ -228,14 +232,18 @@ module l2p_axi_memory
         reads.push_back('{id: arid, address: araddr, due: cycle + random_range(read_latency_min, read_latency_max)});
         read_events.push_back('{address: araddr, id: arid, cycle: cycle});
       end
-      if (awvalid && awready)
+      if (awvalid && awready) begin
         addresses.push_back('{id: awid, address: awaddr, cycle: cycle});
+        writes_open++;
+      end
       if (wvalid && wready)
         beats.push_back('{data: wdata, strobe: wstrb, cycle: cycle});
       if (rvalid && rready)
         next_rvalid = 0;
-      if (bvalid && bready)
+      if (bvalid && bready) begin
         next_bvalid = 0;
+        writes_open--;
+      end
 
       // pair addresses with data in order
       while (addresses.size() > 0 && beats.size() > 0) begin

@@ -331,8 +331,13 @@ module l2p_engine_tb;
 
   function automatic void fail(string text);
     errors++;
-    if (errors == 1)
+
+    // The simulator stops at the first $error by default, so the verdict is
+    // printed before it.
+    if (errors == 1) begin
       first_error = text;
+      $display("BENCH FAIL %s", text);
+    end
     $error("%s", text);
     if (errors == 20) begin
       $display("BENCH FAIL %0d errors, first: %s", errors, first_error);
@@ -1084,8 +1089,8 @@ module l2p_engine_tb;
         return;
       end
     end while (status[STATUS_FLUSH_BUSY]);
-    if (strict && memory.writes.size() + memory.addresses.size() > 0)
-      fail("STATUS shows the flush done while its writes are outstanding");
+    if (strict && memory.writes_open != 0)
+      fail($sformatf("STATUS shows the flush done with %0d DRAM writes not yet answered", memory.writes_open));
     wait_idle();
     wait_memory_quiet();
     wait_cycles(4);
@@ -2314,6 +2319,40 @@ module l2p_engine_tb;
                      worlds[0].journal_outstanding));
     wait_idle();
     flush();
+
+    // Writes take 300 cycles here, so the header groups, journal beats and
+    // the writeback sent just before the flush are still open when it starts.
+    progress("flush with nothing of its own to write, behind slow writes");
+    memory.set_latency(4, 12, 300, 300);
+    for (int i = 0; i < 4; i++) begin
+      segment_fill(make_lba(980, 241, i));
+      void'(issue_lookup(make_lba(980, 241, i)));
+    end
+    segment_fill(make_lba(981, 241, 0));
+    wait_idle();
+
+    // Close one page on every stream, all in one segment, then evict it. Wait
+    // for the last commit first, since a held commit would refill the set and
+    // leave a writeback to the flush.
+    for (int i = 0; i < 32; i++)
+      held = issue_commit(make_lba(980, 241, i % 4), 256, i % 8);
+    wait_response(held);
+    void'(issue_lookup(make_lba(981, 241, 0)));
+    flush_start();
+    progress($sformatf("flush queued with %0d writes open", memory.writes_open));
+    flush_wait();
+
+    progress("flush right after a page close, behind slow writes");
+    for (int i = 0; i < 8; i++)
+      segment_fill(make_lba(982, 242 + i / 4, i % 4));
+    for (int i = 0; i < 5; i++)
+      void'(issue_commit(make_lba(982, 242, i % 4), 100, 6 + i % 2));
+    for (int i = 0; i < 24; i++)
+      held = issue_commit(make_lba(982, 242 + i % 2, i % 4), 256, i % 6);
+    wait_accepted(held);
+    flush_start();
+    progress($sformatf("flush queued with %0d writes open", memory.writes_open));
+    flush_wait();
     memory.set_latency(8, 36, 4, 20);
   endtask
 
