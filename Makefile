@@ -29,10 +29,12 @@ model:
 	$(MAKE) -C model model
 
 # Whole sign-off from the final layout, then the project's own scripts
-# Every script runs even when an earlier one fails, and the target fails if any did.
+# Every script runs even when an earlier one fails, and the target fails if any did. Give
+# SIGNOFF_FLAGS=--record to renew runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: final
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/full || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
