@@ -417,3 +417,75 @@ for it.
      - minor
      - The interface now lists them among what a core reset discards.
      - ``+test=core_reset`` (records before the reset are not checked)
+
+Review of the clock-tree change
+-------------------------------
+
+The clock tree changed in two ways after the first layouts: each SRAM got a
+clock buffer of its own, fed beside a leaf chosen by arrival, and the tree
+moved to SLVT buffers.
+The review worked from the requirements, the plan and the kit's Liberty tables;
+nothing was run for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 37 15
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - D1
+     - No ungated leaf lies within 40 um of the clock pins of map banks 0, 1
+       and 2, under the AXI band, and the plan gave no fallback. Tapping a
+       buffer that feeds the band's clock gates would clock a bank 55 to 92 ps
+       ahead of the registers the rule measured.
+     - serious
+     - The plan now states the fallback, which the flow already had: the four
+       nearest ungated leaves are candidates when fewer lie within 40 um, and a
+       leaf is a buffer whose net reaches register clock pins only, never a
+       clock gate. The banks took leaves 54 to 59 um away, and the routed SRAM
+       pins fell inside the register arrivals.
+     - clock report, ``runs/2026-12-20-clock-tree.rst``
+   * - D2
+     - The middle of the register arrivals is not the best aim for an SRAM: its
+       inputs need 50 ps of hold at every corner, so an SRAM clocked after its
+       launching registers needs more hold buffers on its 1,533 inputs.
+     - minor
+     - None for now. Hold repair closes the SRAM inputs at the flow's 10 ps
+       margin, and utilization stays inside the floorplan check. Aiming each
+       SRAM earlier by its own input registers is kept as a reserve.
+     - sign-off slack, floorplan check
+   * - D3
+     - Repair may put the two SLVT buffers that the tree uses on data nets, and
+       the plan gave no reason for barring the other SLVT cells.
+     - minor
+     - The plan now says that repair may use the two buffers and that the share
+       check counts them, and gives the reason for the bar: timing closes
+       without SLVT and SLVT leaks about six times as much.
+     - SLVT share script
+   * - D4
+     - One macro pin on a 40-register leaf gives 44 ps of slew at the typical
+       corner, inside the limit, so slew alone does not justify the SRAM
+       buffer.
+     - minor
+     - The plan now gives the delay as the reason (about 10 ps at the slow
+       corner for one pin) and the measured slew of the register files, whose
+       two pins took a leaf to 70.7 ps.
+     - ``runs/2026-12-20-clock-tree.rst``
+   * - D5
+     - The lookup read-cycle budget left out the 5% derates, about 30 ps on the
+       unshared clock paths and 30 ps on the logic.
+     - minor
+     - The budget table now has a derate line and leaves 830 ps for logic.
+     - sign-off slack
+   * - D6
+     - The SLVT tree moved the block's clock arrival about 54 ps earlier, and
+       the port budgets follow the block's own mean arrival, so no check sees
+       the shift against the DRAM controller's clock.
+     - minor
+     - None here. The DRAM controller's insertion delay is not known to this
+       block. The insertion cap is what the block promises, and the
+       integration notes give the measured mean arrival.
+     - integration notes

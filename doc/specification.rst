@@ -436,11 +436,19 @@ register tree afterwards.
 The builder would otherwise put the macros on a tree of their own, clocked well
 ahead of the registers.
 Each SRAM gets a clock buffer of its own beside its clock pins, because one
-macro clock pin (25 fF) loads a leaf as much as about 40 registers do, which
-slows the leaf's edges past the slew limit and delays its registers.
-The buffer's input is taken from the net that feeds one of the leaves within
-40 um of the pin, the one whose registers are clocked nearest the middle of all
-register arrivals of that clock.
+macro clock pin (25 fF) loads a leaf as much as about 40 registers do.
+A leaf that carries a macro is about 10 ps later at the slow corner than its
+neighbors, and the two pins of a register file took one leaf to 70.7 ps of
+slew at the typical corner.
+A leaf here is a buffer whose net reaches register clock pins only.
+The buffer's input is taken from the net that feeds one of the ungated leaves
+within 40 um of the pin, or from one of the four nearest if fewer lie within
+40 um, so that the buffer sits at the same depth as the leaves.
+Of these, the leaf whose registers are clocked nearest the midpoint of the
+earliest and latest register arrival of that clock is chosen, with placement
+wire estimates at the slow corner.
+The flow prints each SRAM's arrival after the buffers are in, and the project's
+clock report judges them with the registers on the routed design.
 The integrated clock gates (``ICGx2_ASAP7_75t_L``) are balanced by the builder
 like any other branch.
 A hand-placed trunk is tried only if this tree misses the insertion cap,
@@ -453,7 +461,10 @@ With LVT buffers the routed tree reached 348 ps, 2 ps inside the cap, so the
 tree is built of SLVT buffers, which brought it to 294 ps (run record
 ``runs/2026-12-20-clock-tree.rst``).
 They are under 2% of the cells and count toward the SLVT share.
-Every other SLVT cell is barred from the layout steps.
+Every other SLVT cell is barred from the layout steps, since timing closes
+without them and SLVT leaks about six times as much as LVT.
+Repair may still use the two SLVT buffers on data nets, and the SLVT share
+check counts them with the tree.
 Sign-off also asks for a clock-pin slew of 60 ps or less at the typical corner.
 
 ``ring_clk`` has its own small tree near the west edge, which reaches the ring
@@ -608,10 +619,11 @@ Period                                                    1,250
 Setup uncertainty                                         -40
 SRAM clock to output, 218 ps with the 10% derate          -240
 Skew between the SRAM clock pin and the M2 register       -80
-Left for logic, wires and the M2 register's setup         890
+5% derates on the unshared clock paths and the logic      -60
+Left for logic, wires and the M2 register's setup         830
 ========================================================= ============
 
-The 890 ps (an estimate, as it rests on the SRAM view) hold a 2:1 select in
+The 830 ps (an estimate, as it rests on the SRAM view) hold a 2:1 select in
 each channel, about 50 um of wire from each channel to the select between them,
 a second 2:1 select, the W bypass select, and the entry select.
 The 22-bit tag compare on the tag RAM output and the set's valid bit runs beside
