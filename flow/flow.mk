@@ -60,7 +60,7 @@ $(STAMP_DIR)/$(1).inputs: FORCE $(if $(3),| $(STAMP_DIR)/$(3).done)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: $(1) inputs changed"; fi
 endef
 
-.PHONY: FORCE synth floorplan place cts route final macro-list check-withdrawn check-floorplan check-cases check-cases-slvt equiv timing-placed picture clock-report slvt-share
+.PHONY: FORCE synth floorplan place cts route final macro-list check-withdrawn check-floorplan check-cases check-cases-slvt equiv timing-placed picture picture-final clock-report slvt-share
 FORCE:
 
 # Macro list without the withdrawn shape
@@ -184,6 +184,12 @@ picture: $(STAMP_DIR)/place.done
 	mkdir -p doc/images
 	IMAGE_DEF=$(FLOW_BUILD)/placed.def IMAGE_PNG=$(abspath doc/images/l2p_engine_placed.png) IMAGE_MACRO_LEFS='$(MACRO_LEFS)' \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/layout_image.tcl
+
+# Picture of the routed design
+picture-final: $(STAMP_DIR)/final.done
+	mkdir -p doc/images
+	IMAGE_DEF=$(FLOW_BUILD)/final/$(DESIGN_TOP).def IMAGE_PNG=$(abspath doc/images/l2p_engine_routed.png) \
+	  IMAGE_MACRO_LEFS='$(MACRO_LEFS)' QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/layout_image.tcl
 
 # Sign-off scripts of the project on the final layout
 FINAL_DEF = $(FLOW_BUILD)/final/$(DESIGN_TOP).def

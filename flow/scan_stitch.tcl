@@ -177,9 +177,21 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
         $input disconnect
         $input connect $previous
     } else {
+        # Buffer the scan output at its pin, since the last flop also drives logic
         set old_net $out_net
         if {$out_net ne "NULL"} { $out_bterm disconnect }
-        $out_bterm connect $previous
+        set buffer [odb::dbInst_create $block $scan_in_master "scan_out_buffer_$chain"]
+        set pin_box [[lindex [$out_bterm getBPins] 0] getBBox]
+        set buffer_x [expr {max([$core xMin], [$pin_box xMin])}]
+        set buffer_y [expr {max([$core yMin], min([$core yMax], [$pin_box yMin]))}]
+        $buffer setLocation $buffer_x $buffer_y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm VDD] connect [$block findNet VDD]
+        [$buffer findITerm VSS] connect [$block findNet VSS]
+        [$buffer findITerm A] connect $previous
+        set port_net [odb::dbNet_create $block "scan_chain_${chain}_out"]
+        [$buffer findITerm Y] connect $port_net
+        $out_bterm connect $port_net
     }
     if {$old_net ne "NULL"} { remove_dead_driver $old_net }
     puts "scan_stitch: chain $chain holds [llength $flops] flops, from [[lindex $flops 0] getName] to [[lindex $flops end] getName]"
