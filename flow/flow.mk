@@ -60,7 +60,7 @@ $(STAMP_DIR)/$(1).inputs: FORCE $(if $(3),| $(STAMP_DIR)/$(3).done)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: $(1) inputs changed"; fi
 endef
 
-.PHONY: FORCE synth floorplan place cts route final macro-list check-withdrawn check-floorplan check-cases check-cases-slvt equiv timing-placed picture picture-final clock-report slvt-share
+.PHONY: FORCE synth floorplan place cts route final macro-list check-withdrawn check-floorplan check-cases check-cases-slvt equiv timing-placed picture picture-final views clock-report slvt-share
 FORCE:
 
 # Macro list without the withdrawn shape
@@ -184,6 +184,21 @@ picture: $(STAMP_DIR)/place.done
 	mkdir -p doc/images
 	IMAGE_DEF=$(FLOW_BUILD)/placed.def IMAGE_PNG=$(abspath doc/images/l2p_engine_placed.png) IMAGE_MACRO_LEFS='$(MACRO_LEFS)' \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/layout_image.tcl
+
+# Hand-off views of the routed block: GDS, netlist, abstract, and timing view and SPEF for each corner
+# Each corner is written in a session of its own, so that no view takes another corner's delays.
+VIEW_DIR = $(FLOW_BUILD)/views
+views: $(STAMP_DIR)/final.done
+	@mkdir -p $(VIEW_DIR)
+	cp $(FLOW_BUILD)/final/$(DESIGN_TOP).gds $(FLOW_BUILD)/final/$(DESIGN_TOP).v $(VIEW_DIR)/
+	@for corner in SS TT FF; do \
+	  echo "views: corner $$corner"; \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) VIEW_TOP=$(DESIGN_TOP) VIEW_ODB=$(ORFS_RESULTS)/6_final.odb \
+	  VIEW_SDC=$(SYNTH_SDC) VIEW_MACRO_LIBS='$(MACRO_LIBS)' FLOW_HOME=$(FLOW_HOME) \
+	    $(call pnr_script,$(FLOW_MK_DIR)/views.tcl) > $(VIEW_DIR)/$$corner.log 2>&1 \
+	    || { tail -20 $(VIEW_DIR)/$$corner.log; exit 1; }; \
+	  grep "^views:" $(VIEW_DIR)/$$corner.log; \
+	done
 
 # Picture of the routed design
 picture-final: $(STAMP_DIR)/final.done

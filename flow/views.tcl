@@ -1,0 +1,42 @@
+# Hand-off views of the routed block
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set corner $::env(VIEW_CORNER)
+set out $::env(VIEW_DIR)
+set top $::env(VIEW_TOP)
+
+# Read the routed database and the cells of this corner
+read_db $::env(VIEW_ODB)
+foreach vt {L R SL} {
+    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}VT_${corner}_nldm_2*.lib*] {
+        read_liberty $lib
+    }
+}
+foreach lib $::env(VIEW_MACRO_LIBS) { read_liberty $lib }
+
+# Read the functional constraints against the built tree, without the input drivers
+# A driving cell on the ports would count into every arc of the timing view, so the top would see the
+# block's inputs slower and its hold better than they are.
+set ::clock_tree_built 1
+rename set_driving_cell view_set_driving_cell
+proc set_driving_cell {args} {}
+read_sdc $::env(VIEW_SDC)
+rename set_driving_cell {}
+rename view_set_driving_cell set_driving_cell
+
+# Extract the routed wires and load them
+source $platform/setRC.tcl
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/${top}_${corner}.spef
+read_spef $out/${top}_${corner}.spef
+
+# Write the timing view of this corner
+write_timing_model -library_name ${top}_${corner} $out/${top}_${corner}.lib
+puts "views: wrote $out/${top}_${corner}.lib and $out/${top}_${corner}.spef"
+
+# Write the abstract and the constraints once
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $out/${top}.lef
+    write_sdc -no_timestamp $out/${top}_func.sdc
+    puts "views: wrote $out/${top}.lef and $out/${top}_func.sdc"
+}
