@@ -62,6 +62,10 @@ Clocks
 ``core_clk`` is the DRAM controller's half-rate clock at 800 MHz.
 The block's clock tree has an insertion delay of 350 ps or less, so that you
 can balance it against the DRAM controller's tree.
+On the signed-off layout the latest register or SRAM clock pin is reached
+278 ps after the pin at the slow corner, and the mean arrival at the port
+registers, from which the port delays count, is 237 ps at SS, 184 ps at TT
+and 157 ps at FF.
 ``ring_clk`` is the register ring's 100 MHz clock, asynchronous to
 ``core_clk``.
 For scan shift, run both pins at 100 MHz with ``scan_en`` high.
@@ -210,6 +214,12 @@ from the map table, before you bring the copy up again.
 Hand-off
 --------
 
+``make views`` writes the views below into ``build/l2p_engine/views/`` from the
+final layout, one corner a session.
+The timing models are written without the input driving cells, so that your
+level adds its own drivers once, and the SPEF files of the three corners are
+equal because ASAP7 has one set of RC rules.
+
 =================== ==============================================================
 View                Contents
 =================== ==============================================================
@@ -219,8 +229,9 @@ LEF                 The abstract, with pins on their edges and layers, signals
 Liberty             An extracted timing model for each corner (slow, fast, typical)
 Netlist             The final Verilog netlist, scan included
 SPEF                The parasitics extracted from the final layout
-SDC                 The constraints of the block, for the ``func`` and ``shift``
-                    modes
+SDC                 The ``func`` constraints as timed, with the port delays
+                    counted from the built tree, and the ``shift`` constraints
+                    in ``constraints/``
 Kit set-up          The script that builds the macro list from the installed kit
                     without ``fakeram7_256x256``. Use it at your level too, so
                     that both levels see the same macros

@@ -9,6 +9,13 @@ What the block shows at its pins and registers is in the interface document.
 This document describes how it is built, and the requirements are in the
 Buckthorn-L2P block implementation specification.
 
+RTL freeze
+----------
+
+The RTL is frozen as it stands at commit 81c410c, with the outline below.
+Any later change to ``rtl/`` needs a reason from a sign-off report, a review
+finding or a failing test, which its commit and a run record give.
+
 Data path
 ---------
 
@@ -332,6 +339,13 @@ It starts 2.16 um inside the die, a multiple of both the row height and the M4
 pitch, so that a macro flush with a core edge has its M4 pins on track.
 The outline is derived again in the same way from the first synthesized
 netlist, and it is fixed at RTL freeze.
+
+The 24-entry netlist has 8,679 um2 of cells with 17,969 flip-flops, and scan
+flip-flops add 1,310 um2, so the core needs (8,201 + 9,989) / 0.53 = 34,320
+um2.
+At 1.6:1 and on the grid that is 234.306 x 146.61 um (4,339 sites by 543
+rows), and the die is 238.626 x 150.93 um, 36,016 um2.
+This is the fixed outline.
 
 From north to south the core holds a band of about 15 um for the AXI register
 slices, the row of map banks (46.80 um), and about 69 um for the rest.

@@ -113,6 +113,26 @@ report.
      - 0
      - --
      - ``2026-12-20-clock-tree.rst``
+   * - 2026-12-20
+     - whole sign-off on e7434fd
+     - GDS and sign-off (routed, SS)
+     - +50.5
+     - 0
+     - +9.1 (FF)
+     - 203
+     - 0
+     - 11,232 (placed cells)
+     - ``2026-12-20-whole-signoff.rst``
+   * - 2026-12-20
+     - whole sign-off on 50fde02, SIGNOFF PASS
+     - GDS and sign-off (routed, SS)
+     - +44.9
+     - 0
+     - +6.5 (FF)
+     - 209
+     - 0
+     - 11,218 (placed cells)
+     - ``2026-12-20-whole-signoff.rst``
 
 The area of the first row is the cell area of a synthesis without clock gating
 and is not comparable with the later rows, which give the area figure of the
