@@ -933,6 +933,13 @@ module l2p_engine_tb;
   localparam int OP_WAIT_STATUS = 3;
   localparam int OP_FLUSH_WAIT = 4;
   localparam int OP_COUNTERS = 5;
+  localparam int OP_COPY = 6;
+
+  // The interface gives no time for a change in the core to reach the ring's
+  // copy, so ten times its figure for a write to reach the core is allowed
+  // once the core is quiet.
+  localparam int COPY_SETTLE = 100;
+  localparam int COPY_READS = 16;
 
   typedef struct {
     int id;
@@ -1024,6 +1031,25 @@ module l2p_engine_tb;
     finish_operations(post(OP_FLUSH_WAIT, '0, 32'(strict)));
   endtask
 
+  // The words that the core changes on its own are sent again after every
+  // ring write, so the caller issues none between its last traffic and this
+  // check, or a lost update would be hidden.
+  task automatic check_register_copy();
+    int waited = 0;
+    firmware_on = 0;
+    wait_idle();
+
+    // The last full beat of journal records can leave after the last response.
+    while (32'(journal_next) != worlds[0].settled_register(REG_JOURNAL_WRITE) && waited < 20000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    wait_memory_quiet();
+    wait_cycles(16);
+    progress("every register against the model with the core quiet");
+    finish_operations(post(OP_COPY, '0, '0));
+  endtask
+
   // the firmware's own steps
   task automatic do_write(input logic [15:0] address, input logic [31:0] data);
     logic [1:0] status;
@@ -1098,6 +1124,43 @@ module l2p_engine_tb;
     do_check(REG_JOURNAL_WRITE);
   endtask
 
+  // Read every word in one burst, the words that the core changes on its own
+  // first. A word whose last update was lost is stale here, since nothing
+  // changes it again.
+  task automatic do_copy_check();
+    logic [15:0] order[$] = '{REG_STATUS, REG_JOURNAL_WRITE, REG_COUNTER_DATA, REG_RUN_STATUS};
+    logic [31:0] headers[$];
+    logic [31:0] values[$];
+    logic [1:0] statuses[$];
+    logic [31:0] results[$];
+    for (int address = 0; address <= REG_LAST; address++)
+      if (!(16'(address) inside {REG_STATUS, REG_JOURNAL_WRITE, REG_COUNTER_DATA, REG_RUN_STATUS}))
+        order.push_back(16'(address));
+    foreach (order[i]) begin
+      headers.push_back({1'b1, 1'b0, 6'd0, 6'd0, 2'd0, order[i]});
+      values.push_back('0);
+    end
+    wait_ring(COPY_SETTLE);
+    ring.burst(headers, values, statuses, results);
+    if (statuses.size() != order.size())
+      return;
+
+    // read again words that answer retry
+    foreach (order[i]) begin
+      logic [31:0] expected = worlds[0].settled_register(order[i]);
+      int reads = 1;
+      while (statuses[i] == 2'd1 && reads < COPY_READS) begin
+        ring.access(0, order[i], '0, statuses[i], results[i]);
+        reads++;
+      end
+      if (statuses[i] != 2'd0)
+        fail($sformatf("register %02h answers status %0d after %0d reads with the core quiet", order[i], statuses[i],
+                       reads));
+      else if (results[i] !== expected)
+        fail($sformatf("register %02h reads %08h with the core quiet, expected %08h", order[i], results[i], expected));
+    end
+  endtask
+
   task automatic do_counters(input int limit);
     int indices[$];
     foreach (worlds[0].counters[index])
@@ -1127,6 +1190,7 @@ module l2p_engine_tb;
       OP_CHECK: do_check(operation.address);
       OP_WAIT_STATUS: do_wait_status(int'(operation.data[7:0]), operation.data[8], int'(operation.address));
       OP_FLUSH_WAIT: do_flush_wait(operation.data[0]);
+      OP_COPY: do_copy_check();
       default: do_counters(int'(operation.data));
     endcase
     void'(operations.pop_front());
@@ -1420,6 +1484,41 @@ module l2p_engine_tb;
     $display("FIGURE hit_latency_cycles %0d", worst);
     $display("FIGURE lookup_cycles_per_op %.3f", lookup_rate);
     $display("FIGURE commit_cycles_per_op %.3f", commit_rate);
+    register_copy_burst();
+  endtask
+
+  // The words that the core changes on its own take their last change at
+  // different points, and each but the last is followed by many updates of
+  // other words, faster than the ring domain takes them in. STATUS [3] is set
+  // by the first commit, which saturates a counter. 256-unit commits on eight
+  // streams then open and close a page at every fourth commit of a stream,
+  // which gives RUN_STATUS its last change at the last of them. 16-unit
+  // commits follow that open and close no page but fill the page that
+  // COUNTER_DATA shows. Two writes of unchanged values meanwhile add the words
+  // written.
+  task automatic register_copy_burst();
+    logic [27:0] first_page;
+    progress("commit burst against the register copy");
+
+    // saturate the first page that stream 0 opens, show the third
+    if (worlds[0].streams[0].pages_after < 3)
+      fail("stream 0 has fewer than three pages left for the register copy burst");
+    first_page = worlds[0].streams[0].page + 28'd1;
+    ring_write(REG_COUNTER_INDEX, 32'(first_page - WINDOW));
+    ring_write_check(REG_COUNTER_DATA, 32'd65535);
+    ring_write(REG_COUNTER_INDEX, 32'(first_page + 28'd2 - WINDOW));
+    ring_check(REG_COUNTER_DATA);
+
+    // nine 256-unit commits on each stream
+    for (int i = 0; i < 72; i++)
+      void'(issue_commit(random_range(0, 1023), 256, i % 8));
+    void'(post(OP_WRITE, REG_LBA_COUNT, worlds[0].lba_count));
+    void'(post(OP_WRITE, REG_RUN_START + 16'd14, {4'd0, worlds[0].run_start[7]}));
+
+    // 16-unit commits, every other one on stream 0
+    for (int i = 0; i < 60; i++)
+      void'(issue_commit(random_range(0, 1023), 16, i % 2 == 0 ? 0 : 1 + (i / 2) % 7));
+    check_register_copy();
   endtask
 
   // one hazard case: A misses, B follows at an offset from the miss or the fill
@@ -2389,10 +2488,16 @@ module l2p_engine_tb;
     progress("random traffic after the flush");
     firmware_on = 1;
     memory.set_latency(2, 120, 2, 60);
-    random_traffic(600, 8, lba_count);
-    wait_idle();
+    random_traffic(500, 8, lba_count);
+
+    // Stop ring writes before the last traffic, for the register copy check,
+    // and show the counter of the page that stream 0 is filling.
     firmware_on = 0;
+    ring_write(REG_COUNTER_INDEX, 32'(worlds[0].streams[0].page - WINDOW));
+    random_traffic(100, 8, lba_count);
+    check_register_copy();
     flush();
+    check_register_copy();
     check_counters(20);
   endtask
 

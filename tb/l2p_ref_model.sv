@@ -671,6 +671,16 @@ package l2p_ref_model;
       endcase
     endfunction
 
+    // The exact value once the core is quiet: clearing done, no flush, the
+    // journal buffer not full and every full beat of records written.
+    function logic [31:0] settled_register(logic [15:0] address);
+      logic [31:0] known;
+      logic [31:0] value = read_register(address, known);
+      if (address == REG_JOURNAL_WRITE && journal_beats != 0)
+        return 32'((journal_count / 4) % longint'(journal_beats));
+      return value & known;
+    endfunction
+
   endclass
 
 endpackage
