@@ -88,3 +88,16 @@ Unchecked or partly checked
   scan outputs were not compared; the scan shift simulation covers them.
 - Activity for power comes from a simulation without cell delays, so glitch
   power is left out.
+
+Bench change after the sign-off, commit 2613253
+-----------------------------------------------
+
+The testbench then gained a check of every register's ring copy once the core
+is quiet, which changes the workload run's activity.
+On the layout of 50fde02, ``signoff run --record --only
+lock,design,bench,coverage,mutants,gatesim,power,ir,goals`` passed every one
+of those checks with the new bench: 22 of 22 gate-level runs, the same 26 of
+30 and 17 of 20 mutants, the same coverage and goals, power 54.02 mW (from
+54.09) and IR drop VDD 1.85%, VSS 1.82%.
+The run renewed the power figure in ``runs/signoff.csv``.
+The layout checks were not run again, since the layout did not change.

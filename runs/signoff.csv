@@ -10,7 +10,7 @@ l2p_engine,exceptions,7
 l2p_engine,hold_slack_ns,0.006517
 l2p_engine,max_delays_ns,1.25
 l2p_engine,period_ns,1.25
-l2p_engine,power_mw,54.0879
+l2p_engine,power_mw,54.017
 l2p_engine,setup_slack_ns,0.044938
 l2p_engine,synth_cells,50927
 l2p_engine,timed_endpoints,76794
