@@ -98,3 +98,8 @@ max = 1.0
 [[goal]]
 figure = "bench_commit_cycles_per_op"
 max = 2.0
+
+# outline fixed at RTL freeze: die 238.626 x 150.93 um, core at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 36016
