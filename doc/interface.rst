@@ -48,6 +48,8 @@ Request ports
 Every port is a valid/ready pair with the usual rule: a transfer happens on a
 rising edge where both are high, valid must not drop and the data must not
 change until the transfer happens, and ready may change at any time.
+The block raises a response valid without waiting for the response ready, so
+you may hold a response ready low until you see the valid.
 A port's ready is low while the core is in reset, while it clears its memories
 after a reset, and while the table of requests in flight is full.
 
@@ -200,6 +202,16 @@ When a lookup hits in the cache and nothing else contends, its response valid
 is first sampled high five rising edges after the edge at which the request was
 accepted.
 A hit keeps this latency at one lookup every cycle.
+
+A request accepted while an older request of the same LBA is still in the
+block is not slowed by it when the older request hits.
+With both hitting and nothing else contending, the younger request's response
+valid is first sampled high five rising edges after its own acceptance, so
+repeated lookups of one LBA keep one lookup a cycle.
+Requests of other LBAs that meanwhile wait for DRAM do not change this.
+When the older request misses, the younger one waits for it, and with nothing
+else contending its response valid is first sampled high at most eight rising
+edges after the older request's.
 Commits and relocations together enter the pipeline at most once in any two
 cycles; with hits and no contention they sustain that rate.
 A miss adds the DRAM read latency and about ten cycles.
@@ -433,6 +445,8 @@ Responses and flits without ``ring_in_valid`` pass unchanged.
 A read is answered from a copy of the registers kept in the ring domain.
 Each word of the copy is valid or not.
 A read of a word that is not valid gets status retry.
+The core sends the 32 words to the copy in turn, one word each ring cycle, so a
+value that changes in the core is in the copy within 40 ring cycles.
 
 A write gets status OK when it has been queued for the core, which applies it
 within about ten ring cycles.
@@ -445,6 +459,9 @@ When a write is queued, the word written and the words ``STATUS``,
 that write and sent their values again.
 A read after an OK write therefore never shows a value from before the write:
 it gets retry until the new value is there.
+While the core runs and no other write is queued, a read of the written word,
+or of ``STATUS``, ``RUN_STATUS`` or ``COUNTER_DATA``, whose header is sampled at
+``ring_in`` 42 or more ring cycles after the write's header gets status OK.
 
 Registers
 ~~~~~~~~~
