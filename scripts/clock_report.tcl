@@ -7,7 +7,7 @@ set corner $::env(REPORT_CORNER)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}VT_${corner}_nldm_2*.lib*] {
+    foreach lib [glob "$platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_${vt}VT_${corner}_nldm_{211120,220122,220123}.lib*"] {
         read_liberty $lib
     }
 }
