@@ -3,6 +3,7 @@
 include tools/tools.mk
 include flow/flow.mk
 include flow/checks.mk
+include flow/kit.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
