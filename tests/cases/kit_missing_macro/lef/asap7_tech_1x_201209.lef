@@ -1,0 +1,3 @@
+# Kit set-up case: a kit without fakeram_256x64, on which the set-up must fail
+VERSION 5.8 ;
+END LIBRARY

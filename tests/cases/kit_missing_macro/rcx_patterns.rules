@@ -1,0 +1,1 @@
+# Kit set-up case: a kit without fakeram_256x64, on which the set-up must fail

@@ -1,0 +1,6 @@
+# Kit set-up case: a kit that ships fakeram7_256x256 as fakeram_256x256, on which the set-up must fail
+VERSION 5.7 ;
+MACRO fakeram_256x64
+  CLASS BLOCK ;
+END fakeram_256x64
+END LIBRARY

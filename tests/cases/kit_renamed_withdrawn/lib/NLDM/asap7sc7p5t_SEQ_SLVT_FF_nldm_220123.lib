@@ -1,0 +1,3 @@
+/* Kit set-up case: a kit that ships fakeram7_256x256 as fakeram_256x256, on which the set-up must fail */
+library (asap7sc7p5t_SEQ_SLVT_FF_nldm_220123) {
+}
