@@ -232,9 +232,10 @@ SPEF                The parasitics extracted from the final layout
 SDC                 The ``func`` constraints as timed, with the port delays
                     counted from the built tree, and the ``shift`` constraints
                     in ``constraints/``
-Kit set-up          The script that builds the macro list from the installed kit
-                    without ``fakeram7_256x256``. Use it at your level too, so
-                    that both levels see the same macros
+Kit set-up          ``scripts/kit_setup.tcl``, which builds the macro list from
+                    the installed kit without ``fakeram7_256x256`` and writes
+                    the paths of the kit and the views (see below). Use it at
+                    your level too, so that both levels see the same macros
 Closure note        What was signed off, the figures, and every timing exception
                     with its reason
 =================== ==============================================================
@@ -244,6 +245,102 @@ its own area, VDD and VSS alternating on a 35 um grid, and it takes the whole
 drop budget.
 If you feed it through a grid of your own instead, the two drops add, and the
 budget must be shared out between your level and the block.
+
+Kit set-up
+----------
+
+The block was built on the ASAP7 kit of OpenROAD-flow-scripts, less the SRAM
+shape ``fakeram7_256x256`` that the memory release withdrew.
+Your level must read the same kit with the same macro list, and the kit set-up
+script gives you both.
+It builds the list with ``scripts/macro_list.tcl``, checks it against the
+block's SRAM masters, and writes the paths of the kit files and of the block's
+views for Tcl and for the shell.
+
+Run ``make kit-setup`` from a checkout of this repository to set up the kit in
+``$FLOW_HOME/platforms/asap7``.
+To set up another installation, run
+``tclsh scripts/kit_setup.tcl [--out DIR] [--build DIR] [--require-views] [KIT]``.
+The kit is the folder ``KIT`` if you give one, else ``$PLATFORM_DIR``, else
+``$FLOW_HOME/platforms/asap7``.
+The results go to ``build/kit/`` unless you name another folder with
+``--out``, and ``--build`` names the build folder that ``make views`` wrote to
+if it is not ``build/``.
+
+The script prints a table of every file that it looks for, marked present or
+missing, and ends with ``kit_setup: PASS`` or ``kit_setup: FAIL``.
+It prints one ``ERROR`` line for each problem and exits with 1 when:
+
+- a technology LEF, cell LEF, cell Liberty file or the RC rules are missing
+  from the kit,
+- an SRAM master of the block has no LEF or no Liberty view in the list,
+- the list holds ``fakeram7_256x256``, by file name, as a ``MACRO`` in a listed
+  LEF or as a cell in a listed Liberty file, because a kit can ship the shape
+  under another file name,
+- a committed view is missing and you gave ``--require-views``.
+
+A missing built view is only noted, because ``make views`` writes it from the
+final layout.
+On a failure the script removes the macro list from its output folder, so that
+no flow reads a list that failed the check.
+
+The block uses five SRAM masters in nine instances:
+
+====================== ========= ====================================
+Master                 Instances Memory
+====================== ========= ====================================
+``fakeram7_64x256``    4         Map cache banks
+``fakeram7_256x32``    1         Map cache tags
+``fakeram_256x64``     1         Page headers
+``fakeram7_128x64``    1         Journal
+``fakeregfile_128x64`` 2         Live byte counters
+====================== ========= ====================================
+
+Each SRAM has one typical Liberty view, which serves every corner.
+The kit holds no layout of any SRAM master, so the macros are empty cells in
+the block's GDS, and your GDS merge must accept them empty
+(``GDS_ALLOW_EMPTY = fake.*`` in OpenROAD-flow-scripts).
+
+The cell Liberty files are named with their dates.
+Read exactly these files and no pattern, because the kit also holds
+``asap7sc7p5t_SIMPLE_RVT_FF_nldm_250407.lib.gz``, which neither the flow nor
+sign-off reads.
+The script notes every kit file that is a link to another.
+
+The output folder holds ``kit.tcl`` (``set`` commands, to source from Tcl),
+``kit.sh`` (``export`` lines, to source from the shell), and the macro list
+itself as ``macros.mk`` and ``macros.txt``.
+Lists are Tcl lists in ``kit.tcl`` and words separated by spaces in ``kit.sh``.
+A view's variable is written even while the view is missing, so check the
+table before you use it.
+
+===================== ==========================================================
+Variable              Contents
+===================== ==========================================================
+``L2P_KIT_DIR``       The kit folder
+``L2P_TECH_LEF``      The technology LEF
+``L2P_CELL_LEFS``     The cell LEFs of LVT, RVT and SLVT
+``L2P_CELL_LIBS_SS``  The 15 cell Liberty files of SS (AO, INVBUF, OA, SEQ and
+                      SIMPLE for each threshold)
+``L2P_CELL_LIBS_TT``  The same files for TT
+``L2P_CELL_LIBS_FF``  The same files for FF
+``L2P_MACRO_LEFS``    The LEF of every macro in the list (``MACRO_LEFS`` in
+                      ``macros.mk``)
+``L2P_MACRO_LIBS``    The Liberty view of every macro in the list (``MACRO_LIBS``)
+``L2P_SRAM_LEFS``     The LEFs of the block's five SRAM masters
+``L2P_SRAM_LIBS``     The Liberty views of the block's five SRAM masters
+``L2P_RCX_RULES``     The extraction rules
+``L2P_LEF``           The block's abstract, committed in ``views/``
+``L2P_LIB_SS``        The block's timing view for SS, committed in ``views/``
+``L2P_LIB_TT``        The same for TT
+``L2P_LIB_FF``        The same for FF
+``L2P_GDS``           The block's GDS, built by ``make views``
+``L2P_NETLIST``       The block's netlist, built by ``make views``
+``L2P_SPEF_SS``       The block's parasitics for SS, built by ``make views``
+``L2P_SPEF_TT``       The same for TT
+``L2P_SPEF_FF``       The same for FF
+``L2P_SDC``           The block's ``func`` constraints, built by ``make views``
+===================== ==========================================================
 
 Status
 ------
