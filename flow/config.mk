@@ -75,6 +75,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Hold is repaired to 10 ps, because sign-off times each corner alone while the flow loads both at once.
 export HOLD_SLACK_MARGIN = 10
 
+# Hold repair after routing
+# Repair before routing works on estimated wires, and the routed block read 3 to 4 ps less hold slack at
+# FF than that repair had left (10 ps became 6.5 ps at sign-off). The routed block is padded again against
+# its extracted wires to 13 ps, so that at least 10 ps stands at sign-off for the chip's flat timing.
+export ECO_HOLD_MARGIN = 13
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_rc.tcl
 

@@ -60,7 +60,7 @@ $(STAMP_DIR)/$(1).inputs: FORCE $(if $(3),| $(STAMP_DIR)/$(3).done)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: $(1) inputs changed"; fi
 endef
 
-.PHONY: FORCE synth floorplan place cts route final macro-list check-withdrawn check-floorplan check-cases check-cases-slvt equiv timing-placed picture picture-final views clock-report slvt-share
+.PHONY: FORCE synth floorplan place cts route eco final macro-list check-withdrawn check-floorplan check-cases check-cases-slvt equiv timing-placed picture picture-final views clock-report slvt-share
 FORCE:
 
 # Macro list without the withdrawn shape
@@ -124,9 +124,22 @@ $(STAMP_DIR)/route.done: $(STAMP_DIR)/route.inputs
 	$(call write_stage_defs,5_1_grt 5_2_route 5_3_fillcell)
 	touch $@
 
+# Hold repair on the routed block against the extracted wires
+# The stock run step pipes its log through tee, so success is judged by the database it writes.
+ECO_INPUTS = $(ORFS_RESULTS)/5_2_route.odb $(ORFS_RESULTS)/5_1_grt.sdc $(FLOW_SETTINGS) $(FLOW_MK_DIR)/eco_hold.tcl
+$(eval $(call stage_inputs,eco,$(ECO_INPUTS),route,$(ORFS_WORDS)))
+eco: $(STAMP_DIR)/eco.done
+$(STAMP_DIR)/eco.done: $(STAMP_DIR)/eco.inputs
+	rm -f $(ORFS_RESULTS)/5_4_eco.odb
+	$(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_MK_DIR)/eco_hold.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	test -f $(ORFS_RESULTS)/5_4_eco.odb
+	cp $(ORFS_RESULTS)/5_4_eco.odb $(ORFS_RESULTS)/5_route.odb
+	$(call write_stage_defs,5_4_eco)
+	touch $@
+
 # Final database, GDS and reports
 FINAL_INPUTS = $(ORFS_RESULTS)/5_route.odb $(FLOW_SETTINGS) $(FLOW_MK_DIR)/final_rc.tcl
-$(eval $(call stage_inputs,final,$(FINAL_INPUTS),route,$(ORFS_WORDS)))
+$(eval $(call stage_inputs,final,$(FINAL_INPUTS),eco,$(ORFS_WORDS)))
 final: $(STAMP_DIR)/final.done
 $(STAMP_DIR)/final.done: $(STAMP_DIR)/final.inputs
 	$(ORFS) do-finish do-gds
