@@ -29,11 +29,11 @@ early: $(STAMP_DIR)/place.done
 model:
 	$(MAKE) -C model model
 
-# Whole sign-off from the final layout, then the project's own scripts
+# Whole sign-off from the final layout and its hand-off views, then the project's own scripts
 # Every script runs even when an earlier one fails, and the target fails if any did. Give
-# SIGNOFF_FLAGS=--record to renew runs/signoff.csv.
+# SIGNOFF_FLAGS=--record to renew runs/signoff.csv, and --release for the release bars.
 SIGNOFF_FLAGS ?=
-signoff: final
+signoff: final views
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -55,3 +55,6 @@ ci: mutants check-cases check-cases-sim reset-x place check-floorplan equiv earl
 
 clean:
 	rm -rf $(FLOW_BUILD) $(SIGNOFF_OUT)
+
+# The included makefiles set the default goal back as they found it, so name it here
+.DEFAULT_GOAL := all

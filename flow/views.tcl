@@ -6,8 +6,7 @@ set out $::env(VIEW_DIR)
 set top $::env(VIEW_TOP)
 
 # Read the routed database and the cells of this corner
-# Only the dated set that the flow reads is taken, since the kit also holds a later SIMPLE RVT FF
-# library whose delays would override the others.
+# Only the dated set that the flow reads is taken, so that a later library in the kit is not read as well.
 read_db $::env(VIEW_ODB)
 foreach vt {L R SL} {
     foreach lib [glob "$platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_${vt}VT_${corner}_nldm_{211120,220122,220123}.lib*"] {
