@@ -7,13 +7,21 @@ set block [ord::get_db_block]
 set margin $::env(ECO_HOLD_MARGIN)
 set pad_cell BUFx2_ASAP7_75t_R
 set setup_guard 30.0
+set project_root [file dirname [file dirname [file normalize [info script]]]]
 
 # Time each corner with the extracted wires
+# The layout tool's own extraction read up to 3 ps more hold slack at FF on the SRAM write-data pins than
+# sign-off, so the wires are extracted from a DEF by OpenROAD with the vias' resistance, which reads them
+# as sign-off does.
 # The SPEF is read once per corner, since a single read leaves the fast corner with the slow wires.
-proc eco_extract {spef} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
+proc eco_extract {name} {
+    set def $::env(RESULTS_DIR)/$name.def
+    set spef $::env(RESULTS_DIR)/$name.spef
+    write_def $def
+    exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef EXTRACT_MACRO_LEFS=$::env(ADDITIONAL_LEFS) \
+        FLOW_HOME=[file dirname [file dirname $::env(PLATFORM_DIR)]] \
+        openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit $::project_root/scripts/extract.tcl \
+        >@ stdout 2>@ stderr
     foreach corner $::env(CORNERS) {
         read_spef -corner $corner $spef
     }
@@ -67,7 +75,7 @@ proc eco_route {round new_insts} {
     }
 }
 
-eco_extract $::env(RESULTS_DIR)/5_4_eco_routed.spef
+eco_extract 5_4_eco_routed
 eco_report routed
 
 # Pad each end short of the margin with one buffer in front of its pin, in rounds
@@ -114,7 +122,7 @@ for {set round 1} {$round <= 3} {incr round} {
     check_placement -verbose
 
     eco_route $round $new_insts
-    eco_extract $::env(RESULTS_DIR)/5_4_eco_round$round.spef
+    eco_extract 5_4_eco_round$round
     eco_report "round $round"
 }
 puts "eco: $added buffers added in all"

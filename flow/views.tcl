@@ -25,10 +25,7 @@ read_sdc $::env(VIEW_SDC)
 rename set_driving_cell {}
 rename view_set_driving_cell set_driving_cell
 
-# Extract the routed wires and load them
-source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/${top}_${corner}.spef
+# Load the routed wires, which OpenROAD extracted from the final DEF with the vias' resistance
 read_spef $out/${top}_${corner}.spef
 
 # Write the timing view of this corner

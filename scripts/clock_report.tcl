@@ -21,6 +21,8 @@ read_sdc constraints/l2p_engine_func.sdc
 source $platform/setRC.tcl
 if {$::env(REPORT_PARASITICS) eq "extracted"} {
     # Load the extracted wires into the timer through a SPEF, which extraction alone does not do
+    source flow/cut_rc.tcl
+    set_cut_resistance $platform
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $::env(REPORT_SPEF)
     read_spef $::env(REPORT_SPEF)
