@@ -202,12 +202,17 @@ When a lookup hits in the cache and nothing else contends, its response valid
 is first sampled high five rising edges after the edge at which the request was
 accepted.
 A hit keeps this latency at one lookup every cycle.
+A commit or relocation that hits writes its map bank (LBA bits [3:2]) as it
+leaves the pipeline, and a request of the same bank accepted three cycles after
+it waits one cycle for that write, so it answers after six rising edges.
+This holds whether or not the two requests share an LBA.
 
 A request accepted while an older request of the same LBA is still in the
 block is not slowed by it when the older request hits.
 With both hitting and nothing else contending, the younger request's response
-valid is first sampled high five rising edges after its own acceptance, so
-repeated lookups of one LBA keep one lookup a cycle.
+valid is first sampled high five rising edges after its own acceptance, or six
+when it meets the bank write above, so repeated lookups of one LBA keep one
+lookup a cycle.
 Requests of other LBAs that meanwhile wait for DRAM do not change this.
 When the older request misses, the younger one waits for it, and with nothing
 else contending its response valid is first sampled high at most eight rising
