@@ -82,12 +82,13 @@ if {$source eq "block"} {
     set text [read $file]
     close $file
     foreach kind {min max} {
-        set pattern "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\((\\w+)\\) \\{\\s*values\\(\"(\[^\"\]*)\""
+        set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*values\("([^"]*)"}]
         if {![regexp $pattern $text -> template values]} {
             puts "view_compare: FAIL no ${kind}_clock_tree_path on the clock pin of the view"
             exit 1
         }
-        regexp "lu_table_template\\($template\\) \\{\[^\}\]*index_1\\(\"(\[^\"\]*)\"" $text -> slews
+        set pattern [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\) \{[^\}]*index_1\("([^"]*)"}]
+        regexp $pattern $text -> slews
         set position [lsearch -exact [split $slews ,] 10]
         puts [format "view_compare: %s view insertion_%s core_clk %.1f" $corner $kind [lindex [split $values ,] $position]]
     }
