@@ -78,3 +78,12 @@ reason = "Gray-coded FIFO pointers, which change by one bit a step, through two-
 scheme = "qualified"
 from = ["u_ring_node.u_write_queue.words", "u_ring_node.u_update_queue.words"]
 reason = "a FIFO word is read only after the synchronized write pointer shows it, and stays unchanged until the synchronized read pointer passes it"
+
+# Hand-off views, committed and written again by make views before every sign-off
+[[rebuilt]]
+committed = "views/l2p_engine.lef"
+built = "build/l2p_engine/views/l2p_engine.lef"
+
+[[rebuilt]]
+committed = "views/l2p_engine_*.lib"
+built = "build/l2p_engine/views/l2p_engine_*.lib"
