@@ -2174,6 +2174,164 @@ module l2p_engine_tb;
     flush();
   endtask
 
+  // Ring copy bound: reads from this many ring cycles after an OK write
+  localparam int COPY_BOUND = 42;
+  localparam int COPY_POLLS = 24;
+  int bound_reads = 0;
+  int late_copy_reads = 0;
+  string first_late_copy = "";
+
+  // read-write words whose writes start no traffic
+  function automatic logic [15:0] bound_register();
+    case (random_range(0, 5))
+      0: return REG_COUNTER_INDEX;
+      1: return REG_COUNTER_DATA;
+      2: return REG_LBA_COUNT;
+      3: return REG_COUNTER_WINDOW;
+      default: return REG_RUN_START + 16'(2 * random_range(0, 7));
+    endcase
+  endfunction
+
+  function automatic logic [31:0] read_header(logic [15:0] address);
+    return {1'b1, 1'b0, 6'd0, 6'd0, 2'd0, address};
+  endfunction
+
+  function automatic logic [31:0] write_header(logic [15:0] address);
+    return {1'b1, 1'b1, 6'd0, 6'd0, 2'd0, address};
+  endfunction
+
+  // Check one read after the write: OK from the bound on, and never a value
+  // that the model does not hold. Retries past the bound are counted and
+  // failed after both series, so that the figures are printed first.
+  function automatic void judge_copy_read(logic [15:0] written, logic [15:0] address, longint distance, logic [1:0] status,
+                                          logic [31:0] data);
+    logic [31:0] known;
+    logic [31:0] expected = worlds[0].read_register(address, known);
+    if (distance >= COPY_BOUND)
+      bound_reads++;
+    if (status > 2'd1)
+      fail($sformatf("read of %02h after a write of %02h got status %0d", address, written, status));
+    else if (status == 2'd1 && distance >= COPY_BOUND) begin
+      late_copy_reads++;
+      if (first_late_copy == "")
+        first_late_copy = $sformatf("read of %02h sampled %0d ring cycles after an OK write of %02h got retry", address,
+                                    distance, written);
+    end
+    else if (status == 2'd0 && (data & known) != (expected & known))
+      fail($sformatf("read of %02h sampled %0d ring cycles after a write of %02h shows %08h, expected %08h", address,
+                     distance, written, data, expected));
+  endfunction
+
+  // One write at a random offset to the sweep, then reads of the written
+  // word, and sometimes of a word that the core sends again, from the bound
+  // on.
+  task automatic copy_bound_write();
+    logic [15:0] address = bound_register();
+    logic [15:0] other;
+    logic [15:0] reads[$];
+    logic [31:0] value = random32();
+    logic [31:0] headers[$];
+    logic [31:0] values[$];
+    int idles[$];
+    logic [1:0] statuses[$];
+    logic [31:0] results[$];
+    longint edges[$];
+
+    // Most first reads sit right at the bound, where a late update shows.
+    reads.push_back(address);
+    if (random_chance(40)) begin
+      case (random_range(0, 2))
+        0: other = REG_STATUS;
+        1: other = REG_RUN_STATUS;
+        default: other = REG_COUNTER_DATA;
+      endcase
+      if (random_chance(50))
+        reads.push_front(other);
+      else
+        reads.push_back(other);
+    end
+    headers = '{write_header(address)};
+    values = '{value};
+    idles = '{int'(random_range(0, 31))};
+    foreach (reads[i]) begin
+      headers.push_back(read_header(reads[i]));
+      values.push_back(32'd0);
+      if (i > 0)
+        idles.push_back(int'(random_range(0, 4)));
+      else if (random_chance(75))
+        idles.push_back(COPY_BOUND - 2);
+      else
+        idles.push_back(COPY_BOUND - 2 + int'(random_range(1, 6)));
+    end
+    ring.spaced(headers, values, idles, statuses, results, edges);
+    if (statuses.size() != headers.size())
+      return;
+    if (statuses[0] != 2'd0) begin
+      fail($sformatf("write of %02h with no other write queued got status %0d", address, statuses[0]));
+      return;
+    end
+    foreach (worlds[w])
+      worlds[w].write_register(address, value);
+    for (int i = 1; i < headers.size(); i++)
+      judge_copy_read(address, headers[i][15:0], edges[i] - edges[0], statuses[i], results[i]);
+  endtask
+
+  // One write, then reads of the written word in every packet slot from the
+  // first or the second cycle after it; returns the ring cycles from the
+  // write's header to the first OK read's.
+  task automatic copy_first_ok(output int first);
+    logic [15:0] address = bound_register();
+    logic [31:0] value = random32();
+    logic [31:0] headers[$];
+    logic [31:0] values[$];
+    int idles[$];
+    logic [1:0] statuses[$];
+    logic [31:0] results[$];
+    longint edges[$];
+    first = -1;
+    headers = '{write_header(address)};
+    values = '{value};
+    idles = '{int'(random_range(0, 31))};
+    for (int i = 0; i < COPY_POLLS; i++) begin
+      headers.push_back(read_header(address));
+      values.push_back(32'd0);
+      idles.push_back(i == 0 ? int'(random_range(0, 1)) : 0);
+    end
+    ring.spaced(headers, values, idles, statuses, results, edges);
+    if (statuses.size() != headers.size())
+      return;
+    if (statuses[0] != 2'd0) begin
+      fail($sformatf("write of %02h with no other write queued got status %0d", address, statuses[0]));
+      return;
+    end
+    foreach (worlds[w])
+      worlds[w].write_register(address, value);
+    for (int i = 1; i < headers.size(); i++) begin
+      judge_copy_read(address, address, edges[i] - edges[0], statuses[i], results[i]);
+      if (first < 0 && statuses[i] == 2'd0)
+        first = int'(edges[i] - edges[0]);
+    end
+
+    // past the polls, one read at a time until the word is valid
+    while (first < 0) begin
+      logic [1:0] poll_status[$];
+      logic [31:0] poll_result[$];
+      longint poll_edge[$];
+      longint distance;
+      ring.spaced('{read_header(address)}, '{32'd0}, '{0}, poll_status, poll_result, poll_edge);
+      if (poll_status.size() != 1)
+        return;
+      distance = poll_edge[0] - edges[0];
+      judge_copy_read(address, address, distance, poll_status[0], poll_result[0]);
+      if (poll_status[0] == 2'd0)
+        first = int'(distance);
+      else if (distance > 400) begin
+        fail($sformatf("write of %02h not in the ring's copy %0d ring cycles after it", address, distance));
+        return;
+      end
+    end
+  endtask
+
   task automatic test_ring();
     logic [1:0] answer;
     logic [31:0] data;
@@ -2281,6 +2439,35 @@ module l2p_engine_tb;
       end
       ring_check(REG_LBA_COUNT);
     end
+
+    // The journal firmware stays off, so each write is the only one queued.
+    progress($sformatf("reads from %0d ring cycles after single writes", COPY_BOUND));
+    for (int i = 0; i < 300; i++)
+      copy_bound_write();
+    progress($sformatf("%0d reads from the bound on, %0d of them answered retry", bound_reads, late_copy_reads));
+
+    progress("first OK read after single writes");
+    begin
+      int counts[int];
+      int worst = 0;
+      string line = "";
+      for (int i = 0; i < 64; i++) begin
+        int first;
+        copy_first_ok(first);
+        if (first >= 0) begin
+          counts[first] = counts.exists(first) ? counts[first] + 1 : 1;
+          if (first > worst)
+            worst = first;
+        end
+      end
+      foreach (counts[distance])
+        line = $sformatf("%s %0d (%0d)", line, distance, counts[distance]);
+      progress($sformatf("first OK read of the written word at most %0d ring cycles after the write", worst));
+      progress($sformatf("first OK read, ring cycles (writes):%s", line));
+    end
+    if (late_copy_reads != 0)
+      fail($sformatf("%0d reads got retry %0d or more ring cycles after an OK write, first: %s", late_copy_reads,
+                     COPY_BOUND, first_late_copy));
 
     progress("counter writes, reads and saturation");
     configure();

@@ -35,6 +35,10 @@ module l2p_ring_master (
   flit_t current_flit = '{valid: 0, data: '0, header: 0, packet: 0, age: 0};
   bit node_answered[int];
 
+  // ring edges, and the edge at which each header entered the node
+  longint ring_cycle = 0;
+  longint header_edge[int];
+
   initial begin
     ring_in_valid = 0;
     ring_in_data = '0;
@@ -49,6 +53,9 @@ module l2p_ring_master (
   // sampled here at edge k + 3.
   function automatic void take_flits();
     flit_t entered;
+    ring_cycle++;
+    if (current_flit.valid && current_flit.header)
+      header_edge[current_flit.packet] = ring_cycle;
     if (!ring_rst_n) begin
       steady = 0;
       sampled.delete();
@@ -258,6 +265,42 @@ module l2p_ring_master (
       status.push_back(answers[packets[i]].status);
       result.push_back(answers[packets[i]].data);
       answers.delete(packets[i]);
+    end
+  endtask
+
+  // Send packets with the given idle cycles ahead of each, and return the
+  // ring edge at which each header entered the node.
+  task automatic spaced(input logic [31:0] headers[$], input logic [31:0] data[$], input int idles[$],
+                        output logic [1:0] status[$], output logic [31:0] result[$], output longint edges[$]);
+    int packets[$];
+    while (!ring_ready())
+      @(posedge ring_clk);
+    foreach (headers[i]) begin
+      int packet = next_packet++;
+      packets.push_back(packet);
+      repeat (idles[i])
+        send.push_back('{valid: 0, data: '0, header: 0, packet: 0, age: 0});
+      send.push_back('{valid: 1, data: headers[i], header: 1, packet: packet, age: 0});
+      send.push_back('{valid: 1, data: data[i], header: 0, packet: packet, age: 0});
+    end
+    status.delete();
+    result.delete();
+    edges.delete();
+    foreach (packets[i]) begin
+      int waited = 0;
+      while (!answers.exists(packets[i])) begin
+        @(posedge ring_clk);
+        waited++;
+        if (waited > 400 + 2 * send.size()) begin
+          fail($sformatf("no answer to packet %08h in a spaced burst", headers[i]));
+          return;
+        end
+      end
+      status.push_back(answers[packets[i]].status);
+      result.push_back(answers[packets[i]].data);
+      edges.push_back(header_edge[packets[i]]);
+      answers.delete(packets[i]);
+      header_edge.delete(packets[i]);
     end
   endtask
 
