@@ -265,6 +265,7 @@ module l2p_engine_tb;
   int unsigned fork_serials[$];
   longint accept_cycle_of[int unsigned];
   logic [63:0] response_of[int unsigned];
+  longint response_edge_of[int unsigned];
   longint first_valid_edge[3];
   bit response_waiting[3];
   longint last_read_cycle[logic [39:0]];
@@ -463,6 +464,7 @@ module l2p_engine_tb;
 
     if (serial != 0) begin
       response_of[serial] = data;
+      response_edge_of[serial] = first_valid_edge[port];
       if (port == PORT_LOOKUP && measuring && accept_cycle_of.exists(serial)) begin
         int latency = int'(first_valid_edge[port] - accept_cycle_of[serial]);
         if (latency > worst_hit_latency)
@@ -1562,6 +1564,76 @@ module l2p_engine_tb;
     wait_idle();
   endtask
 
+  // Same-LBA pairs: older and younger port of each kind
+  localparam int PAIR_KINDS = 5;
+  localparam int PAIR_GAPS = 4;
+  localparam int TABLE_ENTRIES = 24;
+  localparam int PORT_ENTRIES = 4;
+  localparam int HIT_LATENCY = 5;
+  localparam int WAIT_LATENCY = 8;
+  int pair_older[PAIR_KINDS] = '{PORT_LOOKUP, PORT_COMMIT, PORT_LOOKUP, PORT_RELOCATION, PORT_LOOKUP};
+  int pair_younger[PAIR_KINDS] = '{PORT_LOOKUP, PORT_LOOKUP, PORT_COMMIT, PORT_LOOKUP, PORT_RELOCATION};
+
+  function automatic string pair_name(int kind);
+    return $sformatf("%s/%s", port_name(pair_older[kind]), port_name(pair_younger[kind]));
+  endfunction
+
+  function automatic int unsigned issue_on(input int port, input logic [31:0] lba, input longint not_before);
+    case (port)
+      PORT_LOOKUP: return issue_lookup(lba, not_before);
+      PORT_COMMIT: return issue_commit(lba, int'(random_range(1, 16)), int'(random_range(0, 6)), not_before);
+      default: return issue_relocation(lba, not_before);
+    endcase
+  endfunction
+
+  // edges from acceptance to the first edge with the response valid high
+  function automatic int response_latency(int unsigned serial);
+    if (!response_edge_of.exists(serial) || !accept_cycle_of.exists(serial))
+      return -1;
+    return int'(response_edge_of[serial] - accept_cycle_of[serial]);
+  endfunction
+
+  // Issue an older and a younger request to one LBA, gap cycles apart, and
+  // wait for both responses.
+  task automatic same_lba_pair(input int kind, input logic [31:0] lba, input int gap, output int unsigned older,
+                               output int unsigned younger);
+    longint start = cycle + 3;
+    older = issue_on(pair_older[kind], lba, start);
+    younger = issue_on(pair_younger[kind], lba, start + gap);
+    wait_response(older, 2000);
+    wait_response(younger, 2000);
+  endtask
+
+  // Fillers miss in sets of their own and wait for DRAM while the pairs run.
+  // Lookups come first, then relocations and commits, so that every port
+  // keeps its own entries for a pair of any kind. Returns the mask of the
+  // read IDs, which are the fillers' in-flight entries.
+  task automatic issue_fillers(input int count, input int window, output logic [TABLE_ENTRIES-1:0] ids);
+    int lookups = TABLE_ENTRIES - 2 * PORT_ENTRIES - 2;
+    int waited = 0;
+    for (int i = 0; i < count; i++) begin
+      logic [31:0] lba = make_lba(4000 + 32 * window + i, 128 + i, i % 4);
+      segment_fill(lba);
+      if (i < lookups)
+        void'(issue_lookup(lba));
+      else if (i < lookups + PORT_ENTRIES)
+        void'(issue_relocation(lba, 0, 1));
+      else
+        void'(issue_commit(lba, 1, 7));
+    end
+    while (memory.reads.size() < count && waited < 1000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    wait_cycles(8);
+    ids = '0;
+    foreach (memory.reads[i])
+      if (memory.reads[i].id < TABLE_ENTRIES)
+        ids[memory.reads[i].id] = 1;
+    if (memory.reads.size() != count || queued() != 0)
+      fail($sformatf("%0d of %0d filler reads outstanding, %0d requests queued", memory.reads.size(), count, queued()));
+  endtask
+
   task automatic issue_kind(input int port, input logic [31:0] lba, input longint not_before);
     case (port)
       PORT_LOOKUP: void'(issue_lookup(lba, not_before));
@@ -1573,6 +1645,7 @@ module l2p_engine_tb;
   task automatic test_hazards();
     int iteration = 0;
     int serials[$];
+    string late_pairs = "";
     configure();
     for (int n = 0; n < 8; n++)
       give_run(n, WINDOW + 28'(96 * n), 96);
@@ -1679,8 +1752,138 @@ module l2p_engine_tb;
       void'(issue_lookup(lba));
       wait_idle();
     end
+
+    // Every window holds the fillers' fills in DRAM for 600 cycles while
+    // twenty pairs run, so the pairs see no fill return. A late pair fails
+    // the run only at its end, so that the later phases still run.
+    progress("same-LBA pairs that hit, with 0 to 22 requests waiting for DRAM");
+    begin
+      logic [31:0] lba = make_lba(3300, 210, 1);
+      int younger_low[PAIR_KINDS][PAIR_GAPS];
+      int younger_high[PAIR_KINDS][PAIR_GAPS];
+      int older_low[PAIR_KINDS][PAIR_GAPS];
+      int older_high[PAIR_KINDS][PAIR_GAPS];
+      logic [TABLE_ENTRIES-1:0] slow_windows[PAIR_KINDS][PAIR_GAPS];
+      int lowest_entries = 0;
+      int windows = 0;
+      int pairs = 0;
+      int slow = 0;
+      string first_slow = "";
+      for (int kind = 0; kind < PAIR_KINDS; kind++)
+        for (int gap = 0; gap < PAIR_GAPS; gap++) begin
+          younger_low[kind][gap] = 1000;
+          younger_high[kind][gap] = 0;
+          older_low[kind][gap] = 1000;
+          older_high[kind][gap] = 0;
+          slow_windows[kind][gap] = '0;
+        end
+      segment_fill(lba);
+      void'(issue_lookup(lba));
+      wait_idle();
+      memory.set_latency(600, 600, 6, 12);
+      for (int count = 0; count <= TABLE_ENTRIES - 2; count++) begin
+        logic [TABLE_ENTRIES-1:0] ids;
+        issue_fillers(count, windows, ids);
+        windows++;
+        if (ids == TABLE_ENTRIES'((longint'(1) << count) - 1))
+          lowest_entries++;
+        for (int kind = 0; kind < PAIR_KINDS; kind++)
+          for (int gap = 1; gap <= PAIR_GAPS; gap++) begin
+            int unsigned older;
+            int unsigned younger;
+            int older_latency;
+            int younger_latency;
+            int spacing;
+            if (memory.reads.size() != count) begin
+              fail($sformatf("filler fills returned during the %s pairs with %0d fillers", pair_name(kind), count));
+              break;
+            end
+            same_lba_pair(kind, lba, gap, older, younger);
+            older_latency = response_latency(older);
+            younger_latency = response_latency(younger);
+            spacing = int'(accept_cycle_of[younger] - accept_cycle_of[older]);
+            pairs++;
+            if (spacing != gap)
+              fail($sformatf("%s pair accepted %0d cycles apart, issued %0d apart", pair_name(kind), spacing, gap));
+            else if (younger_latency != HIT_LATENCY) begin
+              slow++;
+              slow_windows[kind][gap - 1][count] = 1;
+              if (first_slow == "")
+                first_slow = $sformatf("%s pair %0d cycles apart with %0d requests waiting for DRAM: younger response after %0d edges, older after %0d",
+                                       pair_name(kind), gap, count, younger_latency, older_latency);
+            end
+            if (younger_latency < younger_low[kind][gap - 1])
+              younger_low[kind][gap - 1] = younger_latency;
+            if (younger_latency > younger_high[kind][gap - 1])
+              younger_high[kind][gap - 1] = younger_latency;
+            if (older_latency < older_low[kind][gap - 1])
+              older_low[kind][gap - 1] = older_latency;
+            if (older_latency > older_high[kind][gap - 1])
+              older_high[kind][gap - 1] = older_latency;
+            wait_cycles(2);
+          end
+        wait_idle();
+      end
+
+      // print the figures of each kind and gap
+      for (int kind = 0; kind < PAIR_KINDS; kind++)
+        for (int gap = 0; gap < PAIR_GAPS; gap++) begin
+          string line = $sformatf("%s %0d cycles apart: older %0d to %0d edges, younger %0d to %0d", pair_name(kind), gap + 1,
+                                  older_low[kind][gap], older_high[kind][gap], younger_low[kind][gap],
+                                  younger_high[kind][gap]);
+          if (slow_windows[kind][gap] != '0)
+            line = $sformatf("%s, younger late with fillers %06h", line, slow_windows[kind][gap]);
+          progress(line);
+        end
+      progress($sformatf("fillers held the lowest entries in %0d of %0d windows", lowest_entries, windows));
+      if (slow != 0)
+        late_pairs = $sformatf("younger same-LBA response not %0d edges after acceptance in %0d of %0d pairs, first: %s",
+                               HIT_LATENCY, slow, pairs, first_slow);
+    end
+
+    progress("younger request behind an older one that misses");
+    memory.set_latency(30, 60, 6, 12);
+    begin
+      int worst = 0;
+      int best = 1000;
+      int cases = 0;
+      int late = 0;
+      string first_late = "";
+      for (int kind = 0; kind < PAIR_KINDS; kind++)
+        for (int gap = 1; gap <= 6; gap++) begin
+          logic [31:0] lba = make_lba(4900 + cases, 160 + cases % 16, cases % 4);
+          int unsigned older;
+          int unsigned younger;
+          int distance;
+          segment_fill(lba);
+          same_lba_pair(kind, lba, gap, older, younger);
+          distance = int'(response_edge_of[younger] - response_edge_of[older]);
+          if (response_latency(older) <= HIT_LATENCY)
+            fail($sformatf("%s pair %0d cycles apart: older did not miss", pair_name(kind), gap));
+          if (distance > WAIT_LATENCY) begin
+            late++;
+            if (first_late == "")
+              first_late = $sformatf("%s pair %0d cycles apart, younger %0d edges after the older", pair_name(kind), gap,
+                                     distance);
+          end
+          if (distance > worst)
+            worst = distance;
+          if (distance < best)
+            best = distance;
+          cases++;
+          wait_idle();
+        end
+      progress($sformatf("behind a miss, the younger response came %0d to %0d edges after the older's in %0d cases",
+                         best, worst, cases));
+      if (late != 0)
+        fail($sformatf("younger response more than %0d edges after a missing older one's in %0d of %0d cases, first: %s",
+                       WAIT_LATENCY, late, cases, first_late));
+    end
+
     firmware_on = 0;
     flush();
+    if (late_pairs != "")
+      fail(late_pairs);
   endtask
 
   task automatic test_pages();
