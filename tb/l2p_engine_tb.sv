@@ -257,6 +257,7 @@ module l2p_engine_tb;
   bit tag_busy[3][256];
   int tag_cursor[3];
   int resp_ready_percent[3];
+  bit hold_response_ready[3];
   bit lba_interlock = 0;
 
   // One model for each order that the block may have chosen; same-cycle
@@ -313,6 +314,7 @@ module l2p_engine_tb;
       next_resp_ready[p] = 0;
       tag_cursor[p] = 0;
       resp_ready_percent[p] = 100;
+      hold_response_ready[p] = 0;
       first_valid_edge[p] = 0;
       response_waiting[p] = 0;
       first_ready_cycle[p] = 0;
@@ -768,7 +770,7 @@ module l2p_engine_tb;
           end
         end
       end
-      next_resp_ready[p] = random_chance(resp_ready_percent[p]);
+      next_resp_ready[p] = random_chance(resp_ready_percent[p]) && !hold_response_ready[p];
     end
   endfunction
 
@@ -1879,6 +1881,38 @@ module l2p_engine_tb;
         fail($sformatf("younger response more than %0d edges after a missing older one's in %0d of %0d cases, first: %s",
                        WAIT_LATENCY, late, cases, first_late));
     end
+
+    progress("response valid with its ready held low");
+    memory.set_latency(20, 20, 6, 12);
+    for (int port = 0; port < 3; port++)
+      for (int round = 0; round < 4; round++) begin
+        logic [31:0] lba = make_lba(3400 + round, 220 + port, round);
+        int unsigned first;
+        int waited = 0;
+        segment_fill(lba);
+        void'(issue_lookup(lba));
+        wait_idle();
+        hold_response_ready[port] = 1;
+        wait_cycles(2);
+        first = issue_on(port, lba, cycle + 2);
+        if (round % 2 == 1)
+          void'(issue_on(port, lba, cycle + 4));
+        wait_accepted(first, 100);
+        while (!response_waiting[port] && waited < 40) begin
+          @(posedge core_clk);
+          #(drive_delay);
+          waited++;
+        end
+        if (!response_waiting[port])
+          fail($sformatf("%s response valid not raised within 40 cycles of acceptance while its ready was low",
+                         port_name(port)));
+        else if (first_valid_edge[port] - accept_cycle_of[first] != HIT_LATENCY)
+          fail($sformatf("%s response valid first high %0d edges after acceptance with its ready low, expected %0d",
+                         port_name(port), first_valid_edge[port] - accept_cycle_of[first], HIT_LATENCY));
+        wait_cycles(int'(random_range(0, 3)));
+        hold_response_ready[port] = 0;
+        wait_idle();
+      end
 
     firmware_on = 0;
     flush();
