@@ -2876,6 +2876,25 @@ module l2p_engine_tb;
     flush_start();
     progress($sformatf("flush queued with %0d writes open", memory.writes_open));
     flush_wait();
+
+    // Writes take 400 cycles, so the eight write slots stay busy and the
+    // full header groups of every stream wait in their queue when the flush
+    // closes the pages and adds a partial group for each.
+    progress("flush with full header groups queued, behind slow writes");
+    for (int n = 0; n < 8; n++)
+      if (worlds[0].streams[n].pages_after < 2)
+        give_run(n, WINDOW + 28'(700 + 10 * n), 4);
+    for (int i = 0; i < 4; i++) begin
+      segment_fill(make_lba(984, 246, i));
+      void'(issue_lookup(make_lba(984, 246, i)));
+    end
+    wait_idle();
+    memory.set_latency(4, 12, 400, 400);
+    for (int i = 0; i < 112; i++)
+      void'(issue_commit(make_lba(984, 246, i % 4), 16, i % 8));
+    flush_start();
+    progress($sformatf("flush queued with %0d writes open", memory.writes_open));
+    flush_wait();
     memory.set_latency(8, 36, 4, 20);
   endtask
 
