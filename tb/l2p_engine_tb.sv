@@ -1572,6 +1572,8 @@ module l2p_engine_tb;
   localparam int TABLE_ENTRIES = 24;
   localparam int PORT_ENTRIES = 4;
   localparam int HIT_LATENCY = 5;
+  localparam int BANK_LATENCY = 6;
+  localparam int BANK_WRITE_GAP = 3;
   localparam int WAIT_LATENCY = 8;
   int pair_older[PAIR_KINDS] = '{PORT_LOOKUP, PORT_COMMIT, PORT_LOOKUP, PORT_RELOCATION, PORT_LOOKUP};
   int pair_younger[PAIR_KINDS] = '{PORT_LOOKUP, PORT_LOOKUP, PORT_COMMIT, PORT_LOOKUP, PORT_RELOCATION};
@@ -1586,6 +1588,15 @@ module l2p_engine_tb;
       PORT_COMMIT: return issue_commit(lba, int'(random_range(1, 16)), int'(random_range(0, 6)), not_before);
       default: return issue_relocation(lba, not_before);
     endcase
+  endfunction
+
+  // A hitting commit or relocation writes its map bank (LBA bits [3:2]) as it
+  // leaves the pipeline, and holds a request of that bank accepted exactly
+  // three cycles later for one cycle.
+  function automatic int hit_latency_after(int older_port, logic [31:0] older_lba, logic [31:0] lba, int gap);
+    if (older_port != PORT_LOOKUP && gap == BANK_WRITE_GAP && older_lba[3:2] == lba[3:2])
+      return BANK_LATENCY;
+    return HIT_LATENCY;
   endfunction
 
   // edges from acceptance to the first edge with the response valid high
@@ -1648,6 +1659,7 @@ module l2p_engine_tb;
     int iteration = 0;
     int serials[$];
     string late_pairs = "";
+    string late_banks = "";
     configure();
     for (int n = 0; n < 8; n++)
       give_run(n, WINDOW + 28'(96 * n), 96);
@@ -1755,6 +1767,79 @@ module l2p_engine_tb;
       wait_idle();
     end
 
+    // Relations: same segment, same bank in another set, then the three other
+    // banks. Both LBAs are cached first, so both requests hit.
+    progress("commit or relocation then lookup of another LBA, three cycles apart");
+    begin
+      int older_ports[2] = '{PORT_COMMIT, PORT_RELOCATION};
+      string relation_names[5] = '{"same segment", "same bank", "bank + 1", "bank + 2", "bank + 3"};
+      int cases = 0;
+      int wrong = 0;
+      string first_wrong = "";
+      foreach (older_ports[o])
+        for (int relation = 0; relation < 5; relation++) begin
+          int low = 1000;
+          int high = 0;
+          int expected = 0;
+          for (int bank = 0; bank < 4; bank++) begin
+            int set = 232 + bank;
+            logic [31:0] first = make_lba(3500 + cases, set, cases % 4);
+            logic [31:0] second;
+            int unsigned older;
+            int unsigned younger;
+            int latency;
+            longint start;
+            case (relation)
+              0: second = make_lba(3500 + cases, set, (cases + 1) % 4);
+              1: second = make_lba(3500 + cases, set + 4, cases % 4);
+              default: second = make_lba(3500 + cases, 232 + (bank + relation - 1) % 4, (cases + 2) % 4);
+            endcase
+            expected = hit_latency_after(older_ports[o], first, second, BANK_WRITE_GAP);
+
+            // cache both segments
+            segment_fill(first);
+            if (relation != 0)
+              segment_fill(second);
+            void'(issue_lookup(first));
+            void'(issue_lookup(second));
+            wait_idle();
+            wait_memory_quiet();
+
+            // issue the pair
+            start = cycle + 3;
+            older = issue_on(older_ports[o], first, start);
+            younger = issue_lookup(second, start + BANK_WRITE_GAP);
+            wait_response(older, 2000);
+            wait_response(younger, 2000);
+            latency = response_latency(younger);
+            cases++;
+            if (accept_cycle_of[younger] - accept_cycle_of[older] != BANK_WRITE_GAP)
+              fail($sformatf("%s then lookup, %s: accepted %0d cycles apart, issued %0d apart", port_name(older_ports[o]),
+                             relation_names[relation], accept_cycle_of[younger] - accept_cycle_of[older], BANK_WRITE_GAP));
+            else if (response_latency(older) != HIT_LATENCY)
+              fail($sformatf("%s then lookup, %s: older response after %0d edges, so it did not hit",
+                             port_name(older_ports[o]), relation_names[relation], response_latency(older)));
+            else if (latency != expected) begin
+              wrong++;
+              if (first_wrong == "")
+                first_wrong = $sformatf("%s of LBA %0h then lookup of LBA %0h (%s): lookup response after %0d edges, expected %0d",
+                                        port_name(older_ports[o]), first, second, relation_names[relation], latency,
+                                        expected);
+            end
+            if (latency < low)
+              low = latency;
+            if (latency > high)
+              high = latency;
+            wait_cycles(2);
+          end
+          progress($sformatf("%s then lookup, %s: lookup after %0d to %0d edges, expected %0d", port_name(older_ports[o]),
+                             relation_names[relation], low, high, expected));
+        end
+      if (wrong != 0)
+        late_banks = $sformatf("lookup three cycles after a hitting write off its bank latency in %0d of %0d pairs, first: %s",
+                               wrong, cases, first_wrong);
+    end
+
     // Every window holds the fillers' fills in DRAM for 600 cycles while
     // twenty pairs run, so the pairs see no fill return. A late pair fails
     // the run only at its end, so that the later phases still run.
@@ -1795,6 +1880,7 @@ module l2p_engine_tb;
             int unsigned younger;
             int older_latency;
             int younger_latency;
+            int expected = hit_latency_after(pair_older[kind], lba, lba, gap);
             int spacing;
             if (memory.reads.size() != count) begin
               fail($sformatf("filler fills returned during the %s pairs with %0d fillers", pair_name(kind), count));
@@ -1807,12 +1893,12 @@ module l2p_engine_tb;
             pairs++;
             if (spacing != gap)
               fail($sformatf("%s pair accepted %0d cycles apart, issued %0d apart", pair_name(kind), spacing, gap));
-            else if (younger_latency != HIT_LATENCY) begin
+            else if (younger_latency != expected) begin
               slow++;
               slow_windows[kind][gap - 1][count] = 1;
               if (first_slow == "")
-                first_slow = $sformatf("%s pair %0d cycles apart with %0d requests waiting for DRAM: younger response after %0d edges, older after %0d",
-                                       pair_name(kind), gap, count, younger_latency, older_latency);
+                first_slow = $sformatf("%s pair %0d cycles apart with %0d requests waiting for DRAM: younger response after %0d edges, expected %0d, older after %0d",
+                                       pair_name(kind), gap, count, younger_latency, expected, older_latency);
             end
             if (younger_latency < younger_low[kind][gap - 1])
               younger_low[kind][gap - 1] = younger_latency;
@@ -1834,13 +1920,13 @@ module l2p_engine_tb;
                                   older_low[kind][gap], older_high[kind][gap], younger_low[kind][gap],
                                   younger_high[kind][gap]);
           if (slow_windows[kind][gap] != '0)
-            line = $sformatf("%s, younger late with fillers %06h", line, slow_windows[kind][gap]);
+            line = $sformatf("%s, younger off with fillers %06h", line, slow_windows[kind][gap]);
           progress(line);
         end
       progress($sformatf("fillers held the lowest entries in %0d of %0d windows", lowest_entries, windows));
       if (slow != 0)
-        late_pairs = $sformatf("younger same-LBA response not %0d edges after acceptance in %0d of %0d pairs, first: %s",
-                               HIT_LATENCY, slow, pairs, first_slow);
+        late_pairs = $sformatf("younger same-LBA response off its hit latency in %0d of %0d pairs, first: %s", slow, pairs,
+                               first_slow);
     end
 
     progress("younger request behind an older one that misses");
@@ -1918,6 +2004,8 @@ module l2p_engine_tb;
     flush();
     if (late_pairs != "")
       fail(late_pairs);
+    if (late_banks != "")
+      fail(late_banks);
   endtask
 
   task automatic test_pages();
