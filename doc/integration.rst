@@ -65,7 +65,8 @@ can balance it against the DRAM controller's tree.
 On the signed-off layout the latest register or SRAM clock pin is reached
 278 ps after the pin at the slow corner, and the mean arrival at the port
 registers, from which the port delays count, is 237 ps at SS, 184 ps at TT
-and 157 ps at FF.
+and 157 ps at FF (measured on the layout of 50fde02, whose clock tree the
+hold repair after routing left as it was).
 ``ring_clk`` is the register ring's 100 MHz clock, asynchronous to
 ``core_clk``.
 For scan shift, run both pins at 100 MHz with ``scan_en`` high.
@@ -215,18 +216,22 @@ Hand-off
 --------
 
 ``make views`` writes the views below into ``build/l2p_engine/views/`` from the
-final layout, one corner a session.
-The timing models are written without the input driving cells, so that your
-level adds its own drivers once, and the SPEF files of the three corners are
-equal because ASAP7 has one set of RC rules.
+final layout, one corner a session, with the parasitics that OpenROAD extracts
+from the routed DEF with each via's resistance.
+The abstract and the three timing views are also committed in ``views/``, and
+every sign-off checks that a fresh build gives the same files.
+The SPEF files of the three corners are equal because ASAP7 has one set of RC
+rules.
+The closure note (``doc/closure.rst``) gives the signed-off figures.
 
 =================== ==============================================================
 View                Contents
 =================== ==============================================================
-GDS                 The final layout, merged with the standard cells and macros
+GDS                 The final layout, merged with the standard cells; the SRAMs
+                    are empty cells, since the kit holds no layout for them
 LEF                 The abstract, with pins on their edges and layers, signals
                     blocked on M1 to M7, and supply on M8 and M9
-Liberty             An extracted timing model for each corner (slow, fast, typical)
+Liberty             A timing model for each of SS, TT and FF
 Netlist             The final Verilog netlist, scan included
 SPEF                The parasitics extracted from the final layout
 SDC                 The ``func`` constraints as timed, with the port delays
@@ -236,9 +241,41 @@ Kit set-up          ``scripts/kit_setup.tcl``, which builds the macro list from
                     the installed kit without ``fakeram7_256x256`` and writes
                     the paths of the kit and the views (see below). Use it at
                     your level too, so that both levels see the same macros
-Closure note        What was signed off, the figures, and every timing exception
-                    with its reason
 =================== ==============================================================
+
+Timing views
+~~~~~~~~~~~~
+
+The timing views were written from the ``func`` constraints without the input
+driving cells, so that your level adds its own drivers once.
+``make view-compare`` times each view against the routed block in the same
+corner, both with an ideal clock at the pin, zero port delays, a 10 ps input
+slew and 5 fF loads (run record ``runs/2026-12-21-release-signoff.rst``).
+The setup and hold checks at the inputs agree with the block within 0.3 ps at
+every corner, and carry the block's 5% derate.
+The delays (clock to output and the clock tree paths of ``core_clk``) are
+nominal: the block's derated figures are 5% above them for the late value and
+5% below for the early one.
+Apply your own 5% cell-delay derate to the block's cell at your level, and
+none to its checks.
+
+=============================================== ============= ============= =============
+Arc, view against block                         SS            TT            FF
+=============================================== ============= ============= =============
+Setup slack, ``m_axi_rdata[0]``                 1205.4/1205.1 1232.4/1232.2 1245.8/1245.5
+Hold slack, ``commit_data[0]``                  -125.6/-125.6 -114.4/-114.4 -109.9/-110.0
+Clock to ``lookup_resp_data[0]``, late          478.9/503.0   341.3/358.7   266.8/280.3
+Clock to ``m_axi_wdata[0]``, late               451.7/474.3   329.4/345.9   263.0/276.2
+Clock tree path of ``core_clk``, late           255.7/268.5   201.9/212.0   174.2/182.9
+=============================================== ============= ============= =============
+
+Figures are in ps.
+The hold slacks are negative only because this comparison puts the inputs at
+the clock pin's edge with no insertion delay in front of them.
+The constraints that the views carry hold the specification's port budgets:
+680 ps on the AXI port, 500 ps on the commit and lookup ports, 560 ps on the
+relocation port and 4.5 ns on the ring, each counted from a reference register
+at the mean clock arrival, with a minimum delay of zero.
 
 The block's static IR drop was analyzed with the block fed at bumps on M9 over
 its own area, VDD and VSS alternating on a 35 um grid, and it takes the whole

@@ -580,6 +580,11 @@ Uncertainty is 40 ps for setup and 8 ps for hold on every clock.
 Setup and hold must be met in both modes at the slow corner (SS, 0.63 V, 100 C,
 maximum RC) and at the fast corner (FF, minimum RC), with 5% OCV derates on
 cells and nets.
+The block keeps at least 10 ps of hold slack at FF, because the chip's flat
+timing can read hold inside a block 4 to 6 ps worse than the block alone.
+The flow repairs hold to 10 ps on estimated wires before routing, and pads the
+routed block again to 13 ps on its extracted wires (run record
+``runs/2026-12-21-hold-repair.rst``).
 
 Crossings between the clocks, and the asynchronous reset inputs, are bounded by
 ``set_max_delay -ignore_clock_latency`` of 1.25 ns with the hold check removed,
