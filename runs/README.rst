@@ -133,6 +133,26 @@ report.
      - 0
      - 11,218 (placed cells)
      - ``2026-12-20-whole-signoff.rst``
+   * - 2026-12-21
+     - hold padding after routing, layout of 4177e98
+     - routed, extracted (FF)
+     - +43.1
+     - 0
+     - +13.0 (FF)
+     - 209
+     - 0
+     - --
+     - ``2026-12-21-hold-repair.rst``
+   * - 2026-12-21
+     - whole sign-off on 80522c2, SIGNOFF PASS, lock judged
+     - GDS and sign-off (routed, SS)
+     - +44.5
+     - 0
+     - +13.0 (FF)
+     - 209
+     - 0
+     - 11,244 (placed cells)
+     - ``2026-12-21-release-signoff.rst``
 
 The area of the first row is the cell area of a synthesis without clock gating
 and is not comparable with the later rows, which give the area figure of the
