@@ -1,0 +1,157 @@
+Buckthorn-L2P closure note
+==========================
+
+``l2p_engine`` is delivered as one flat hardened block on the ASAP7 kit of
+OpenROAD-flow-scripts, at 800 MHz on ``core_clk`` and 100 MHz on ``ring_clk``,
+with nine SRAM macros.
+It was built against the memory release that withdraws ``fakeram7_256x256``:
+the macro list is the installed kit's less that shape, and neither the netlist
+nor the GDS holds it.
+This note is for the team that places the block in the controller.
+The pins and registers are defined in the interface document, and the
+integration notes tell you how to connect, clock and configure the block.
+
+Delivery
+--------
+
+Release 1.0 is commit 2755fff of this repository.
+Its whole sign-off, run from a clean clone with the release bars of the
+sign-off command, is recorded in ``runs/2026-12-21-release-signoff.rst``, and
+the README gives its verdict.
+The figures below come from the whole sign-off of commit 80522c2, whose layout
+is the same (the release commit adds only records), unless a row says
+otherwise.
+
+=================== =========================================================== =========================
+View                File                                                        Source
+=================== =========================================================== =========================
+Abstract            ``views/l2p_engine.lef``                                    committed
+Timing views        ``views/l2p_engine_SS.lib``, ``_TT.lib``, ``_FF.lib``       committed
+GDS                 ``build/l2p_engine/views/l2p_engine.gds``                   ``make views``
+Netlist             ``build/l2p_engine/views/l2p_engine.v``                     ``make views``
+Parasitics          ``build/l2p_engine/views/l2p_engine_SS.spef`` and so on     ``make views``
+Constraints         ``build/l2p_engine/views/l2p_engine_func.sdc``, and         ``make views``
+                    ``constraints/l2p_engine_shift.sdc`` for scan shift
+Kit set-up          ``scripts/kit_setup.tcl`` (``make kit-setup``)              committed
+=================== =========================================================== =========================
+
+Sign-off checks that the committed abstract and timing views equal the ones
+that a fresh build of the same layout writes.
+The GDS, netlist and parasitics are large, so you rebuild them from the
+release commit with ``make views``; the layout is reproducible from the
+committed files.
+
+Targets
+-------
+
+================================ ================== ==================================== ==========
+Target                           Limit              Measured                             Source
+================================ ================== ==================================== ==========
+Setup slack, func, SS / TT / FF  0 ps               +44.5 / +199.3 / +280.7 ps           sign-off
+Setup slack, shift, SS / TT / FF 0 ps               +561.0 / +779.8 / +898.5 ps          sign-off
+Hold slack, SS / TT / FF         0 ps               +36.5 / +21.8 / +13.0 ps, both modes sign-off
+Clock insertion, registers and   350 ps             278.2 ps at SS                       own report
+SRAMs
+Clock skew, registers and SRAMs  80 ps              39.7 ps at SS                        own report
+Clock-pin slew at TT             60 ps              32.5 ps                              sign-off
+SLVT share                       25% of cells       1.6%                                 own report
+Static IR drop, VDD / VSS        3%                 1.85% / 1.82%                        sign-off
+Hit latency, sustained run       6 cycles           5 cycles                             testbench
+Commit rate, sustained run       2 cycles per op    1.998                                testbench
+Lookup rate, sustained run       1 cycle per op     1.000                                testbench
+Die area                         36,016 um2         36,015.8 um2 (238.626 x 150.93 um)   sign-off
+Withdrawn shape                  none               none in netlist or GDS               own check
+Power on the workload, TT        --                 54.0 mW, 43.0 mW of it in the        sign-off
+                                                    SRAMs (an estimate)
+Cells                            about 50,000       50,927 after synthesis, 62,558       sign-off
+                                                    placed
+================================ ================== ==================================== ==========
+
+Every figure of the table was measured on commit 80522c2
+(``runs/2026-12-21-release-signoff.rst``).
+
+Worst paths
+-----------
+
+The worst setup paths at SS enter at the relocation and commit ports and end
+on the intake's slot registers after the same-LBA search; the worst is
+``relocation_data[29]`` to ``u_intake.slot_block[33]`` at +44.5 ps.
+The first path inside the block that touches an SRAM is the counter
+read-modify-write into ``g_file[1]``, and the bank select of the map cache has
+more than 600 ps in hand.
+The worst hold paths at FF are scan links and SRAM write-data pins, which the
+repair after routing padded to +13.0 ps; the chip's flat timing may read them
+up to 6 ps worse, which still leaves 7 ps.
+The run record ``runs/2026-12-21-hold-repair.rst`` lists the ten worst paths
+of each kind.
+
+Clock insertion
+---------------
+
+``core_clk`` enters at the south-west corner and reaches the registers and
+SRAM clock pins between 238.5 and 278.2 ps at SS (derated, own report on the
+extracted wires).
+The port budgets count from the mean arrival at the port registers, which
+sign-off measured at 236.5 ps at SS, 184.3 ps at TT and 156.7 ps at FF.
+Balance the DRAM controller's tree against that mean, because the port
+budgets assume it.
+The timing views carry the tree as the clock pin's clock tree paths, nominal,
+from 205.1 to 255.7 ps at SS, 161.6 to 201.9 ps at TT and 138.2 to 174.2 ps
+at FF at a 10 ps clock slew; add your own 5% derate to them.
+
+IR drop analysis
+----------------
+
+The static drop was analyzed on the block alone, fed at package bumps on M9,
+with these assumptions:
+
+- VDD and VSS bumps alternate on a 35 um grid whose first bump centre is 17.5 um
+  in from the die's lower-left corner in both directions, so each supply's
+  bumps are about 50 um apart along the diagonals.
+- The outline holds six columns and four rows of bumps, 12 of each supply.
+  The strip from x = 210 um to the east edge (28.6 um wide) and the strip from
+  y = 140 um to the north edge (10.9 um) have no bump.
+- Each bump is a pad of 16 um, modelled as the points every 4 um on its
+  supply's M9 straps under the pad.
+- The cells' power comes from the sustained workload at TT, 800 MHz, and each
+  SRAM adds the estimate below.
+
+====================== ========= ==========
+Macro                  Each      Instances
+====================== ========= ==========
+``fakeram7_64x256``    3.0 mW    4
+``fakeram_256x64``     1.5 mW    1
+``fakeram7_256x32``    1.0 mW    1
+``fakeram7_128x64``    1.2 mW    1
+``fakeregfile_128x64`` 1.2 mW    2
+====================== ========= ==========
+
+The whole 3% budget was given to the block.
+If your bumps sit elsewhere or you feed the block through a grid of your own,
+the drops add, and the analysis must be repeated with your feed.
+
+What the checks leave out or estimate
+-------------------------------------
+
+- The SRAM Liberty views are typical only, so the sign-off derates them by 10%
+  instead of 5%, and every figure on an SRAM path is an estimate.
+- The kit has no layout for any of the five SRAM masters, so all nine macros
+  are empty cells in the GDS. DRC and LVS see only their outlines and pins.
+- The sign-off DRC deck runs on a sample of the die's windows that the
+  sign-off command draws, not on the whole die.
+- ASAP7 has one set of RC rules, so the three corners share their wires and
+  their SPEF files are equal.
+- Equivalence of the final netlist with the RTL was proved with ``scan_en`` at
+  0. The scan chains are covered by a shift simulation of every chain.
+- The timing views carry the block's 5% derate in their setup and hold checks
+  but not in their delays (clock to output and the clock tree paths), which
+  your own derate covers.
+
+- Three mutants survive, against bars of 85% and 70%: 28 of 30 of the full
+  draw and 19 of 20 of the control draw are caught. Each survivor changes
+  logic that decides nothing (a compare bit that only an unused state code
+  sets, the order of the counter clear, and a redundant term of the fill issue
+  condition); the testbench's README gives the reasons.
+- The repair buffers are not minimized. About 2,650 hold buffers sit on scan
+  links between clock-gate branches and about 1,050 on the AXI inputs, which
+  are listed for area and power recovery after release.
