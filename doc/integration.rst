@@ -65,8 +65,7 @@ can balance it against the DRAM controller's tree.
 On the signed-off layout the latest register or SRAM clock pin is reached
 278 ps after the pin at the slow corner, and the mean arrival at the port
 registers, from which the port delays count, is 237 ps at SS, 184 ps at TT
-and 157 ps at FF (measured on the layout of 50fde02, whose clock tree the
-hold repair after routing left as it was).
+and 157 ps at FF (sign-off of commit 80522c2).
 ``ring_clk`` is the register ring's 100 MHz clock, asynchronous to
 ``core_clk``.
 For scan shift, run both pins at 100 MHz with ``scan_en`` high.
