@@ -16,8 +16,8 @@ Delivery
 
 Release 1.0 is commit 2755fff of this repository.
 Its whole sign-off, run from a clean clone with the release bars of the
-sign-off command, is recorded in ``runs/2026-12-21-release-signoff.rst``, and
-the README gives its verdict.
+sign-off command, passed (``SIGNOFF PASS``, 30 checks), and so did every one
+of the project's own scripts (``runs/2026-12-21-release-signoff.rst``).
 The figures below come from the whole sign-off of commit 80522c2, whose layout
 is the same (the release commit adds only records), unless a row says
 otherwise.

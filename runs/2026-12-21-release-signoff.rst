@@ -73,6 +73,33 @@ The worst setup path at SS runs from ``relocation_data[29]`` to
 The surviving mutants are numbers 2 and 28 of the full draw and 96 of the
 control draw, which ``tb/README.rst`` explains.
 
+Release run, commit 2755fff
+---------------------------
+
+The release commit adds ``runs/signoff.csv`` and the records to 80522c2.
+From a fresh clone, ``make signoff SIGNOFF_FLAGS=--release`` built the flow to
+GDS again and ran every check with the release bars, in which nothing may be
+open and the figures are compared with ``runs/signoff.csv``.
+The verdict was ``SIGNOFF PASS``, and every one of the project's own scripts
+passed; ``make signoff`` ended with status 0.
+
+::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  rebuilt      4 of 4 items passed, 8 s
+  PASS  slack        42 of 42 items passed, 563 s
+  PASS  gatesim      22 of 22 items passed, 2086 s
+  PASS  clocks       16 of 16 items passed, 2974 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS l2p_engine: 30 passed; not applicable: frozen, antenna, levels, faults
+  own-checks: all passed
+
+The 30 passed checks are those of the run on 80522c2 and ``record``.
+Every figure equals that run's: setup +44.5 / +199.3 / +280.7 ps in ``func``
+and +561.0 / +779.8 / +898.5 ps in ``shift``, hold +36.5 / +21.8 / +13.0 ps
+in both modes, power 54.02 mW, 62,558 placed cells, IR drop 1.85% and 1.82%,
+mutants 28 of 30 and 19 of 20, clock report 278.2 ps and 39.7 ps.
+
 Timing views against the routed block
 -------------------------------------
 

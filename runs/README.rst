@@ -153,6 +153,16 @@ report.
      - 0
      - 11,244 (placed cells)
      - ``2026-12-21-release-signoff.rst``
+   * - 2026-12-21
+     - release run on 2755fff, SIGNOFF PASS under the release bars
+     - GDS and sign-off (routed, SS)
+     - +44.5
+     - 0
+     - +13.0 (FF)
+     - 209
+     - 0
+     - 11,244 (placed cells)
+     - ``2026-12-21-release-signoff.rst``
 
 The area of the first row is the cell area of a synthesis without clock gating
 and is not comparable with the later rows, which give the area figure of the
