@@ -4,6 +4,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/checks.mk
 include flow/kit.mk
+include flow/handoff.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
@@ -39,7 +40,7 @@ signoff: final views
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-OWN_CHECKS = scan-shift reset-x clock-report slvt-share check-withdrawn check-floorplan
+OWN_CHECKS = scan-shift reset-x clock-report slvt-share check-withdrawn check-floorplan check-views
 own-checks:
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \

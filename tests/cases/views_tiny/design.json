@@ -1,0 +1,6 @@
+{
+  "top": "tiny",
+  "clocks": [
+    {"port": "clk", "period_ns": 1.0}
+  ]
+}

@@ -1,0 +1,8 @@
+# Constraints of the small test block with an output budget easier than its limit; written by hand
+create_clock -name clk -period 1000.0000 [get_ports {clk}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay [get_ports {d[0]}]
+set_input_delay 500.0000 -clock [get_clocks {clk}] -max -add_delay [get_ports {d[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay [get_ports {d[1]}]
+set_input_delay 500.0000 -clock [get_clocks {clk}] -max -add_delay [get_ports {d[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay [get_ports {q}]
+set_output_delay 300.0000 -clock [get_clocks {clk}] -max -add_delay [get_ports {q}]
