@@ -41,6 +41,27 @@ The GDS, netlist and parasitics are large, so you rebuild them from the
 release commit with ``make views``; the layout is reproducible from the
 committed files.
 
+``make check-views`` judges all the views of a build against each other and
+against the specification's limits (``runs/2026-12-21-view-check.rst``):
+
+- the abstract, the three timing views, the netlist, the three SPEF files and
+  the GDS labels give the same 1,113 signal ports with the same directions;
+- the abstract and the GDS have the die's size, and every GDS label lies on
+  its pin in the abstract;
+- each timing view is at its corner's voltage and temperature, marks only
+  ``core_clk`` and ``ring_clk`` as clocks, checks every input that the logic
+  reads and times every output that is not constant, and gives a minimum
+  period within the clock's;
+- every delay table of the FF view is faster than the TT one, and that faster
+  than the SS one (2,208 tables), which a view written with several corners
+  loaded fails;
+- the constraints define both clocks at their periods and hold the port
+  budgets of the specification on every port (2,216 delays).
+
+It does not time the views (``make view-compare`` does) and reads nothing of
+the GDS but its top cell, outline and labels. The GDS of the views is a copy of
+the final GDS, which the sign-off's DRC and LVS read.
+
 Targets
 -------
 

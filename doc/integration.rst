@@ -221,7 +221,11 @@ The abstract and the three timing views are also committed in ``views/``, and
 every sign-off checks that a fresh build gives the same files.
 The SPEF files of the three corners are equal because ASAP7 has one set of RC
 rules.
-The closure note (``doc/closure.rst``) gives the signed-off figures.
+``make check-views`` checks that all the views give the same ports, that the
+fast timing view is faster than the typical one and that faster than the slow
+one at every delay, and that the constraints hold the port budgets; the closure
+note (``doc/closure.rst``) lists what it reads and gives the signed-off
+figures.
 
 =================== ==============================================================
 View                Contents

@@ -163,6 +163,16 @@ report.
      - 0
      - 11,244 (placed cells)
      - ``2026-12-21-release-signoff.rst``
+   * - 2026-12-21
+     - check of the hand-off views of the release layout, passed
+     - views of the routed layout
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``2026-12-21-view-check.rst``
 
 The area of the first row is the cell area of a synthesis without clock gating
 and is not comparable with the later rows, which give the area figure of the
