@@ -66,6 +66,36 @@ and the clock uncertainty that sign-off adds, so they are not slack figures.
 The 2,216 port delays are the minimum and the maximum of every port but the
 two clocks and the three reset inputs, which have no budget in the limits.
 
+Whole sign-off with the check, commit e096c8c
+---------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran on commit e096c8c from a clean
+clone of ``main`` placed beside the project's locked limits, with the flow to
+GDS on four threads (about 14 minutes, views included) and the sign-off on
+eight; the whole run took 68 minutes.
+The verdict was ``SIGNOFF PASS`` under the release bars, with the same figures
+as the record, and every own script passed, the view check among them;
+``make signoff`` ended with status 0::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  rebuilt      4 of 4 items passed, 33 s
+  PASS  slack        42 of 42 items passed, 664 s
+  PASS  gatesim      22 of 22 items passed, 2164 s
+  PASS  mutants      2 of 2 items passed, 2618 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+  figures: ... setup_slack_ns=0.044517 hold_slack_ns=0.01295 ... power_mw=54.02 ...
+  SIGNOFF PASS l2p_engine: 30 passed; not applicable: frozen, antenna, levels, faults
+  own-checks: check-views
+  check_views: PASS (abstract; timing views FF,SS,TT; netlist; constraints; parasitics FF,SS,TT; gds)
+  own-checks: all passed
+
+The other 23 checks passed as well; ``frozen``, ``antenna``, ``levels`` and
+``faults`` had nothing to judge, for the reasons of
+``2026-12-21-release-signoff.rst``.
+The view check gave the same lines as on the build above, so the views of a
+clean build and of the release build agree.
+
 Faulty inputs
 -------------
 

@@ -173,6 +173,16 @@ report.
      - --
      - --
      - ``2026-12-21-view-check.rst``
+   * - 2026-12-21
+     - release bars on e096c8c with the view check, SIGNOFF PASS
+     - GDS and sign-off (routed, SS)
+     - +44.5
+     - 0
+     - +13.0 (FF)
+     - 209
+     - 0
+     - 11,244 (placed cells)
+     - ``2026-12-21-view-check.rst``
 
 The area of the first row is the cell area of a synthesis without clock gating
 and is not comparable with the later rows, which give the area figure of the
