@@ -486,6 +486,97 @@ node's flip-flops and chain 7.
 It has no cap of its own beyond sign-off's clock checks, since its port paths
 have 4.5 ns.
 
+Hold recovery
+~~~~~~~~~~~~~
+
+Release 1.0 holds 5,309 hold buffers among its 10,579 repair buffers, and two
+causes carry most of them (run record ``runs/2026-12-21-hold-repair.rst``):
+2,650 pad scan links and 1,046 pad the AXI inputs.
+Release 1.1 recovers them with three changes, all in the layout steps, with
+the RTL, the outline, the pins and the port budgets as they are.
+
+Scan chains in the order of the tree.
+Hold on a scan link is checked with the early derate on the launching flop's
+clock path and the late derate on the capturing one's, from the point where the
+two paths part.
+A chain stitched by location joins neighbours whose clocks often part near the
+root, under different clock gates, so 10% of some 150 ps of clock path at FF
+comes on top of their skew, against about 28 ps of hold slack that a link
+between flops on one leaf has (``SDFHx1`` QN at 40 ps, 8 ps of uncertainty).
+Once the tree is built, and before timing repair, the chains are stitched again
+in the order of the tree.
+A walk from each clock port down through the clock buffers and clock gates lists
+the scan flip-flops leaf net by leaf net, and at each net takes first the branch
+whose flip-flops are clocked latest (mean late arrival at SS, placement wires).
+Within a leaf net the flip-flops follow each other nearest first.
+The core_clk flip-flops are cut in this order into chains 0 to 6, equal in
+length within one flip-flop, and the ring_clk flip-flops form chain 7.
+Most links then join two flip-flops on one leaf net or on two leaves of one
+buffer, and a link from one branch to the next goes from a later clock to an
+earlier one, which costs only shift setup, where half of the 10 ns period is to
+spare.
+The exceptions are the links where the walk climbs back up the tree, from the
+earliest flip-flops of one branch to the latest of the next: these can still
+need padding.
+No lockup latch is added.
+The scan ports, their buffers, the chain count, the chain lengths and the rule
+that no chain ends on a synchronizer's first stage stay as they are, and the
+scan shift simulation runs through every chain of the final netlist.
+The cost is wire: chains no longer start and end beside the scan pins, and a
+chain crosses the die where the walk moves between distant branches.
+Expected: most of the 2,650 scan-link hold buffers go (target: 300 at most).
+
+Earlier clock for the AXI read-data registers.
+The AXI inputs have a minimum input delay of 0 ps, counted from the mean clock
+arrival, and their registers were clocked after the mean: at FF the read-data
+registers at 170.7 ps late against the reference register's 141.5 ps early, so
+that each input bit needed about 42 ps of padding.
+The registers of ``m_axi_rdata``, ``m_axi_rid`` and ``m_axi_rresp`` (the
+read-data register and its skid register, 526 in all, behind 18 clock gates)
+are clocked one stage earlier: once the tree is built, each of these gates
+takes its clock from the input of the leaf buffer that fed it.
+That is one buffer and one leaf wire nearer the root, 25 to 48 ps at SS on the
+placement wires.
+The limits that bound the move:
+
+- the port-register skew bar, 5% of the period (62.5 ps) around the mean
+  arrival at every corner: the registers were 5 to 25 ps after the mean at SS
+  and come to within about 30 ps before it;
+- the insertion cap of 350 ps: the move only shortens these paths;
+- the mean arrival, which the SoC balances to and which the views' constraints
+  count from: 526 of about 18,000 registers moving by 35 ps move it by about
+  1 ps;
+- setup at SS on the paths into the moved registers and into the enables of
+  their clock gates, which lose what the clock gains: the port paths into the
+  read-data registers have far more than that, and the enables fell from 97 to
+  66 ps at worst on placement wires;
+- hold downstream of the moved registers, which loses what the clock gains:
+  the fill buffer registers behind the read-data register had 45 ps at FF, and
+  the SRAM write data lies two registers further on.
+
+The handshake inputs (``m_axi_awready``, ``wready``, ``arready``, ``rvalid``,
+``bvalid``) and the write-response registers keep their clocks: awready's
+setup at SS is among the ten worst paths (+46 ps).
+Expected: most of the 1,046 AXI input hold buffers go (target: 300 at most).
+
+Hold cells for repair.
+The kit's hold buffers ``HB1xp67`` to ``HB4xp67`` give 15 to 42 ps at FF in one
+cell, against about 17 ps for ``BUFx2``, for 0.8 to 1.4 times its area.
+Their pins lie on the cell's edges, as a ``BUFx2``'s do, and their weak output
+is meant for a short wire to one pin.
+The platform bars them only through its pattern for every cell with ``xp`` in
+its name; the RVT forms are now free for hold repair, and every other such cell
+stays barred.
+The repair on the routed block puts in front of each short end the smallest
+hold cell that covers its shortfall at FF and whose delay at SS setup can pay
+for, in place of one ``BUFx2`` a round.
+Expected: fewer and smaller cells wherever an end needs more than one buffer.
+
+Each change is judged at the clock tree step and on the routed block by the
+buffer report, the ten worst hold paths at FF and the sign-off figures; the
+targets are 7,500 repair buffers at most, fewer placed cells and less power
+than release 1.0, and every sign-off figure held.
+
 Power grid and IR drop
 ----------------------
 

@@ -99,6 +99,13 @@ dict for {key pin_names} $groups {
         $inst_name [join $pin_names ","] [$input_net getName] $mean [expr {$distance / 1000.0}]]
 }
 
+# Clock the AXI read-data registers earlier, then stitch the scan chains again on the built tree
+set flow_dir [file dirname [info script]]
+estimate_parasitics -placement
+source [file join $flow_dir axi_taps.tcl]
+estimate_parasitics -placement
+source [file join $flow_dir scan_restitch.tcl]
+
 # Read the constraints again, so that the port budgets count from the finished tree
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement

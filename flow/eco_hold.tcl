@@ -5,8 +5,16 @@ load_design 5_2_route.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set margin $::env(ECO_HOLD_MARGIN)
-set pad_cell BUFx2_ASAP7_75t_R
 set setup_guard 30.0
+# Hold cells by the shortfall that each covers at FF, and the setup slack at SS that each needs
+# The delays are the kit's tables at FF and SS for a slew of 10 ps and a load of about 1 fF, rounded down
+# at FF and up at SS: HB1xp67 15 and 36 ps, HB2xp67 22 and 50, HB3xp67 29 and 67, HB4xp67 38 and 85.
+set pad_cells {
+    {HB1xp67_ASAP7_75t_R 12 36}
+    {HB2xp67_ASAP7_75t_R 19 50}
+    {HB3xp67_ASAP7_75t_R 26 67}
+    {HB4xp67_ASAP7_75t_R 1000 85}
+}
 set project_root [file dirname [file dirname [file normalize [info script]]]]
 
 # Time each corner with the extracted wires
@@ -46,6 +54,17 @@ proc short_ends {} {
     return $ends
 }
 
+# Driver of a net as {port NAME} or {pin INSTANCE|PIN}
+proc driver_of_net {net} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { return [list port [$bterm getName]] }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [list pin "[[$iterm getInst] getName]|[[$iterm getMTerm] getName]"] }
+    }
+    return {}
+}
+
 # Route the nets of the new buffers
 proc eco_route {round new_insts} {
     set unwired 0
@@ -61,6 +80,10 @@ proc eco_route {round new_insts} {
         }
     }
     puts "eco: round $round took the wires off $unwired nets"
+    eco_finish_route
+}
+
+proc eco_finish_route {} {
     global_route -end_incremental
     set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
     detailed_route {*}$route_args
@@ -78,10 +101,107 @@ proc eco_route {round new_insts} {
 eco_extract 5_4_eco_routed
 eco_report routed
 
-# Pad each end short of the margin with one buffer in front of its pin, in rounds
+# Take out hold cells that the routed wires do not need
+# The repairs before routing pad on estimated wires, and a share of their cells ends with more hold slack
+# than the margin asks. A cell goes if the worst hold path through it keeps the margin and a guard once
+# its own delay is gone. Cells that feed each other lie on one path, so of two neighbours within three
+# cells only the one with more to spare goes in a round; the padding rounds below mend any end that the
+# removals take under the margin.
+set recover_guard 5.0
+proc repair_cell {inst} {
+    expr {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] && ![string match clkbuf* [$inst getName]]}
+}
+
+proc neighbours {inst depth} {
+    set found {}
+    set queue [list $inst 0]
+    while {[llength $queue]} {
+        set queue [lassign $queue current level]
+        if {$level >= $depth} continue
+        foreach iterm [$current getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            foreach other [$net getITerms] {
+                set next [$other getInst]
+                if {$next eq $current || ![repair_cell $next]} continue
+                if {[dict exists $found [$next getName]]} continue
+                dict set found [$next getName] 1
+                lappend queue $next [expr {$level + 1}]
+            }
+        }
+    }
+    dict keys $found
+}
+
+set candidates {}
+foreach inst [$block getInsts] {
+    if {![string match hold* [$inst getName]] || ![repair_cell $inst]} continue
+    set output [$inst findITerm Y]
+    set input [$inst findITerm A]
+    if {$output eq "NULL" || $input eq "NULL" || [$output getNet] eq "NULL" || [$input getNet] eq "NULL"} continue
+    if {[llength [[$output getNet] getBTerms]] > 0} continue
+    set out_pin [sta::find_pin "[$inst getName]/Y"]
+    set in_pin [sta::find_pin "[$inst getName]/A"]
+    set slack [get_property $out_pin slack_min]
+    if {![string is double -strict $slack]} continue
+    set delay 0.0
+    foreach edge {rise fall} {
+        set arrival_out [get_property $out_pin arrival_min_$edge]
+        set arrival_in [get_property $in_pin arrival_min_$edge]
+        if {[string is double -strict $arrival_out] && [string is double -strict $arrival_in]} {
+            set delay [expr {max($delay, $arrival_out - $arrival_in)}]
+        }
+    }
+    set spare [expr {$slack - $delay}]
+    if {$spare >= $margin + $recover_guard} { lappend candidates [list $spare [$inst getName]] }
+}
+set chosen {}
+set blocked {}
+foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    set name [lindex $candidate 1]
+    if {[dict exists $blocked $name]} continue
+    set inst [$block findInst $name]
+    lappend chosen $name
+    dict set blocked $name 1
+    foreach other [neighbours $inst 3] { dict set blocked $other 1 }
+}
+puts "eco: [llength $candidates] hold cells keep [expr {$margin + $recover_guard}] ps without their delay, [llength $chosen] of them taken out"
+if {[llength $chosen] > 0} {
+    global_route -start_incremental
+    set drivers {}
+    foreach name $chosen {
+        set net [[[$block findInst $name] findITerm A] getNet]
+        lassign [driver_of_net $net] kind what
+        lappend drivers [list $kind $what]
+    }
+    remove_buffers {*}[lmap name $chosen { get_cells $name }]
+    set unwired 0
+    foreach driver $drivers {
+        lassign $driver kind what
+        if {$kind eq "port"} {
+            set net [[$block findBTerm $what] getNet]
+        } else {
+            lassign [split $what |] inst_name pin_name
+            set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+        }
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr unwired
+        }
+    }
+    puts "eco: took the wires off $unwired nets that lost a hold cell"
+    eco_finish_route
+    eco_extract 5_4_eco_recovered
+    eco_report recovered
+}
+
+# Pad each end short of the margin with one hold cell in front of its pin, in rounds
 # The stock hold repair re-times the nets that it changes without their extracted wires, and on this
-# block it added a buffer to about eight times as many ends as missed the margin. One buffer at the
-# pin adds 8 to 12 ps at FF, and a second round takes the few ends that need more.
+# block it added a buffer to about eight times as many ends as missed the margin. One hold cell at the
+# pin, the smallest that covers the shortfall and that setup at SS can pay for, and a later round takes
+# the few ends that need more.
 set added 0
 for {set round 1} {$round <= 3} {incr round} {
     set ends [short_ends]
@@ -93,7 +213,17 @@ for {set round 1} {$round <= 3} {incr round} {
     set padded 0
     foreach pin $ends {
         set setup [get_property $pin slack_max]
-        if {[string is double -strict $setup] && $setup < $setup_guard} {
+        if {![string is double -strict $setup]} { set setup 1e9 }
+        set hold [get_property $pin slack_min]
+        set shortfall [expr {$margin - $hold}]
+        set pad_cell ""
+        foreach entry $pad_cells {
+            lassign $entry cell covers setup_cost
+            if {$setup < $setup_cost + $setup_guard} break
+            set pad_cell $cell
+            if {$covers >= $shortfall} break
+        }
+        if {$pad_cell eq ""} {
             puts "eco: leaves [get_full_name $pin] alone, with $setup ps of setup slack"
             continue
         }

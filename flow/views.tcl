@@ -28,6 +28,13 @@ rename view_set_driving_cell set_driving_cell
 # Load the routed wires, which OpenROAD extracted from the final DEF with the vias' resistance
 read_spef $out/${top}_${corner}.spef
 
+# Write the shift-mode constraints as timed, in a session of their own
+if {[info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) eq "shift"} {
+    write_sdc -no_timestamp $out/${top}_shift.sdc
+    puts "views: wrote $out/${top}_shift.sdc"
+    exit
+}
+
 # Write the timing view of this corner
 write_timing_model -library_name ${top}_${corner} $out/${top}_${corner}.lib
 puts "views: wrote $out/${top}_${corner}.lib and $out/${top}_${corner}.spef"
