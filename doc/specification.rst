@@ -526,40 +526,55 @@ The cost is wire: chains no longer start and end beside the scan pins, and a
 chain crosses the die where the walk moves between distant branches.
 Expected: most of the 2,650 scan-link hold buffers go (target: 300 at most).
 
-Earlier clock for the AXI read-data registers.
+Earlier clock and one hold cell for the AXI read-data inputs.
 The AXI inputs have a minimum input delay of 0 ps, counted from the mean clock
 arrival, and their registers were clocked after the mean: at FF the read-data
 registers at 170.7 ps late against the reference register's 141.5 ps early, so
-that each input bit needed about 42 ps of padding.
+that each input bit needed about 42 ps of padding, which repair gave as about
+four buffers, one or two in front of each of its two registers.
 The registers of ``m_axi_rdata``, ``m_axi_rid`` and ``m_axi_rresp`` (the
 read-data register and its skid register, 526 in all, behind 18 clock gates)
-are clocked one stage earlier: once the tree is built, each of these gates
-takes its clock from the input of the leaf buffer that fed it.
-That is one buffer and one leaf wire nearer the root, 25 to 48 ps at SS on the
-placement wires.
-The limits that bound the move:
+are handled in two steps once the tree is built.
+
+First, a clock gate whose leaf buffer is fed from another leaf net takes its
+clock from that net, one buffer and one leaf wire nearer the root, at most four
+gates to a net: 21 to 46 ps earlier at SS on the placement wires.
+A gate whose leaf buffer is fed from a net above the leaves keeps its clock:
+hung on such a net, the gates' wires slowed every leaf below it by 10 to 20 ps
+and took the skew over 80 ps.
+On the first layout six of the 18 gates moved.
+Second, each read-data input gets one hold cell between its port and its input
+buffer, so that one cell serves both registers.
+It is the smallest of ``HB1xp67`` to ``HB4xp67`` that brings the worst hold
+path from the port to 18 ps at FF, the 13 ps that the routed block keeps and
+5 ps for the routed wires.
+
+The limits that bound these steps:
 
 - the port-register skew bar, 5% of the period (62.5 ps) around the mean
-  arrival at every corner: the registers were 5 to 25 ps after the mean at SS
-  and come to within about 30 ps before it;
+  arrival at every corner: a moved register comes to within about 45 ps
+  before the mean at SS;
+- the skew of 80 ps at SS over the registers and SRAM clock pins, which the
+  moved registers widen from below;
 - the insertion cap of 350 ps: the move only shortens these paths;
-- the mean arrival, which the SoC balances to and which the views' constraints
-  count from: 526 of about 18,000 registers moving by 35 ps move it by about
-  1 ps;
+- the mean arrival, which the SoC balances to and which the views'
+  constraints count from: 174 of about 18,000 registers moving by 30 ps move
+  it by well under 1 ps;
 - setup at SS on the paths into the moved registers and into the enables of
   their clock gates, which lose what the clock gains: the port paths into the
-  read-data registers have far more than that, and the enables fell from 97 to
-  66 ps at worst on placement wires;
+  read-data registers have far more than that even with an ``HB4xp67`` (85 ps
+  at SS), and the enables kept at least 90 ps on placement wires;
 - hold downstream of the moved registers, which loses what the clock gains:
-  the fill buffer registers behind the read-data register had 45 ps at FF, and
-  the SRAM write data lies two registers further on.
+  the fill buffer registers behind the read-data register had 45 ps at FF,
+  and the SRAM write data lies two registers further on.
 
 The handshake inputs (``m_axi_awready``, ``wready``, ``arready``, ``rvalid``,
-``bvalid``) and the write-response registers keep their clocks: awready's
-setup at SS is among the ten worst paths (+46 ps).
+``bvalid``) and the write-response registers keep their clocks and get no
+cell of their own: awready's setup at SS is among the ten worst paths (+46
+ps).
 Expected: most of the 1,046 AXI input hold buffers go (target: 300 at most).
 
-Hold cells for repair.
+Hold cells and margins for repair.
 The kit's hold buffers ``HB1xp67`` to ``HB4xp67`` give 15 to 42 ps at FF in one
 cell, against about 17 ps for ``BUFx2``, for 0.8 to 1.4 times its area.
 Their pins lie on the cell's edges, as a ``BUFx2``'s do, and their weak output
@@ -567,10 +582,20 @@ is meant for a short wire to one pin.
 The platform bars them only through its pattern for every cell with ``xp`` in
 its name; the RVT forms are now free for hold repair, and every other such cell
 stays barred.
-The repair on the routed block puts in front of each short end the smallest
-hold cell that covers its shortfall at FF and whose delay at SS setup can pay
-for, in place of one ``BUFx2`` a round.
-Expected: fewer and smaller cells wherever an end needs more than one buffer.
+Hold is repaired at three points:
+
+- after the clock tree, to 10 ps on placement wires, as before;
+- not at global route, where repair had put in about five cells for each end
+  that missed, on wires that detailed routing then changed; setup is still
+  repaired there;
+- on the routed block against its extracted wires: hold cells whose worst
+  path keeps 18 ps without their own delay are taken out first, neighbours on
+  one path in turn, and every end under 13 ps then gets the smallest hold cell
+  that covers its shortfall and whose delay at SS its setup slack can pay with
+  30 ps to spare, in rounds.
+
+Expected: fewer and smaller cells wherever an end needs more than one buffer,
+and no cells left that the routed wires do not need.
 
 Each change is judged at the clock tree step and on the routed block by the
 buffer report, the ten worst hold paths at FF and the sign-off figures; the
@@ -647,8 +672,11 @@ by hand, and equivalence checking proves each gate as an enable.
 The flow replaces each flip-flop with ``SDFH``, the kit's scan flip-flop, after
 the floorplan, adds ``scan_in`` and ``scan_out``, and stitches the chains by
 location after global placement.
-Each chain runs through its own band of the core, east and back, so that it
-starts and ends near the scan pins on the west edge.
+Each chain then runs through its own band of the core, east and back, so that
+it starts and ends near the scan pins on the west edge.
+Once the clock tree is built, the chains are stitched again in the order of
+the tree, as the clock tree section describes, with the same ports, buffers
+and lengths.
 ``SDFH`` has only a QN output, so every chain inverts.
 A chain of odd length returns the complement of what was shifted in.
 
@@ -673,9 +701,9 @@ maximum RC) and at the fast corner (FF, minimum RC), with 5% OCV derates on
 cells and nets.
 The block keeps at least 10 ps of hold slack at FF, because the chip's flat
 timing can read hold inside a block 4 to 6 ps worse than the block alone.
-The flow repairs hold to 10 ps on estimated wires before routing, and pads the
-routed block again to 13 ps on its extracted wires (run record
-``runs/2026-12-21-hold-repair.rst``).
+The flow repairs hold to 10 ps on placement wires after the clock tree, and
+pads the routed block to 13 ps on its extracted wires (run records
+``runs/2026-12-21-hold-repair.rst`` and ``runs/2026-12-21-hold-recovery.rst``).
 
 Crossings between the clocks, and the asynchronous reset inputs, are bounded by
 ``set_max_delay -ignore_clock_latency`` of 1.25 ns with the hold check removed,

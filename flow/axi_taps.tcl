@@ -2,7 +2,8 @@
 
 # Each clock gate of the read channel's data registers takes its clock from the input of the leaf buffer
 # that fed it, one stage nearer the root, so that the inputs need less hold padding at a zero minimum
-# input delay. The handshake inputs keep their clocks, since their setup is among the tightest paths.
+# input delay, and each read-data input gets one hold cell behind its port. The handshake inputs keep
+# their clocks, since their setup is among the tightest paths.
 set taps_block [ord::get_db_block]
 set taps_ports {m_axi_rdata* m_axi_rid* m_axi_rresp*}
 set ::taps_depth 4
@@ -117,3 +118,36 @@ foreach gate_name [dict keys $taps_gates] {
     puts [format "axi_taps: %s (%d read-data registers) moved from %s to %s: register clock %.1f -> %.1f ps, enable setup slack %.1f -> %.1f ps" \
         $gate_name [llength $registers] [$leaf_net getName] [$parent_net getName] $before $after $enable_before $enable_after]
 }
+
+# Pad each read-data input once, between the port and its input buffer
+# Left to repair, each input took one or two cells in front of each of its two registers. One hold cell
+# behind the port serves both, sized for the worst of them to 18 ps at FF: the 13 ps that the routed
+# block keeps and 5 ps for the routed wires.
+set pad_cells {{HB1xp67_ASAP7_75t_R 12} {HB2xp67_ASAP7_75t_R 19} {HB3xp67_ASAP7_75t_R 26} {HB4xp67_ASAP7_75t_R 1000}}
+set pad_target 18.0
+set padded 0
+foreach bterm [$taps_block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set match 0
+    foreach pattern $taps_ports { if {[string match $pattern $name]} { set match 1 } }
+    if {!$match} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] != 1} continue
+    set path [lindex [find_timing_paths -from [get_ports $name] -path_delay min -sort_by_slack -group_path_count 1] 0]
+    if {$path eq ""} continue
+    set shortfall [expr {$pad_target - [get_property $path slack]}]
+    if {$shortfall <= 0} continue
+    foreach entry $pad_cells {
+        lassign $entry cell covers
+        if {$covers >= $shortfall} break
+    }
+    set load [lindex $loads 0]
+    insert_buffer -buffer_cell $cell -load_pins [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"] \
+        -buffer_name hold_port -net_name hold_port
+    incr padded
+}
+estimate_parasitics -placement
+puts "axi_taps: $padded read-data inputs padded once behind their ports"

@@ -75,6 +75,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Hold is repaired to 10 ps, because sign-off times each corner alone while the flow loads both at once.
 export HOLD_SLACK_MARGIN = 10
 
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
+
 # Hold repair after routing
 # Repair before routing works on estimated wires, and the routed block read 3 to 4 ps less hold slack at
 # FF than that repair had left (10 ps became 6.5 ps at sign-off). The routed block is padded again against

@@ -128,7 +128,7 @@ $(STAMP_DIR)/cts.done: $(STAMP_DIR)/cts.inputs
 	touch $@
 
 # Routing
-ROUTE_INPUTS = $(ORFS_RESULTS)/4_cts.odb $(FLOW_SETTINGS)
+ROUTE_INPUTS = $(ORFS_RESULTS)/4_cts.odb $(FLOW_SETTINGS) $(FLOW_MK_DIR)/grt_pre.tcl
 $(eval $(call stage_inputs,route,$(ROUTE_INPUTS),cts,$(ORFS_WORDS)))
 route: $(STAMP_DIR)/route.done
 $(STAMP_DIR)/route.done: $(STAMP_DIR)/route.inputs
