@@ -22,7 +22,8 @@ view_check = scripts/check_views.py --top $(1) --design $(2)design.json --config
 check-views: $(STAMP_DIR)/views.done
 	@mkdir -p $(REPORT_DIR)
 	$(VIEW_CHECK_PYTHON) $(call view_check,$(DESIGN_TOP),,$(VIEW_DIE),$(VIEW_DIR)/$(DESIGN_TOP).lef,$(VIEW_DIR)/$(DESIGN_TOP),\
-	  --netlist $(VIEW_DIR)/$(DESIGN_TOP).v --sdc $(VIEW_DIR)/$(DESIGN_TOP)_func.sdc --gds $(VIEW_DIR)/$(DESIGN_TOP).gds \
+	  --netlist $(VIEW_DIR)/$(DESIGN_TOP).v --sdc $(VIEW_DIR)/$(DESIGN_TOP)_func.sdc \
+	  --mode-sdc shift=$(VIEW_DIR)/$(DESIGN_TOP)_shift.sdc --gds $(VIEW_DIR)/$(DESIGN_TOP).gds \
 	  $(foreach corner,SS TT FF,--spef $(corner)=$(VIEW_DIR)/$(DESIGN_TOP)_$(corner).spef)) > $(REPORT_DIR)/check_views.txt 2>&1; \
 	  status=$$?; cat $(REPORT_DIR)/check_views.txt; exit $$status
 
@@ -30,7 +31,8 @@ check-views: $(STAMP_DIR)/views.done
 # 2 the option and file that replace the intact ones, and 3 the finding expected
 define view_case
 	@if python3 $(call view_check,tiny,$(VIEW_CASE)/,10 10,$(VIEW_CASE)/tiny.lef,$(VIEW_CASE)/tiny,\
-	    --netlist $(VIEW_CASE)/tiny.v --sdc $(VIEW_CASE)/tiny.sdc $(2)) > $(CASES_VIEWS_DIR)/$(1).log 2>&1; then \
+	    --netlist $(VIEW_CASE)/tiny.v --sdc $(VIEW_CASE)/tiny.sdc --mode-sdc shift=$(VIEW_CASE)/tiny_shift.sdc \
+	    $(2)) > $(CASES_VIEWS_DIR)/$(1).log 2>&1; then \
 	  cat $(CASES_VIEWS_DIR)/$(1).log; echo "check-cases-views: the view check passed the case $(1)"; exit 1; \
 	elif ! grep -q '^check_views: FAIL $(3)' $(CASES_VIEWS_DIR)/$(1).log; then \
 	  cat $(CASES_VIEWS_DIR)/$(1).log; echo "check-cases-views: the view check failed the case $(1) for another reason"; exit 1; \
@@ -48,12 +50,14 @@ check-cases-views:
 	  tail -1 $(CASES_VIEWS_DIR)/committed.log | sed 's/^check_views: /check-cases-views: committed views: /'; \
 	else cat $(CASES_VIEWS_DIR)/committed.log; echo "check-cases-views: the view check failed the committed views"; exit 1; fi
 	@if python3 $(call view_check,tiny,$(VIEW_CASE)/,10 10,$(VIEW_CASE)/tiny.lef,$(VIEW_CASE)/tiny,\
-	    --netlist $(VIEW_CASE)/tiny.v --sdc $(VIEW_CASE)/tiny.sdc) > $(CASES_VIEWS_DIR)/intact.log 2>&1; then \
+	    --netlist $(VIEW_CASE)/tiny.v --sdc $(VIEW_CASE)/tiny.sdc --mode-sdc shift=$(VIEW_CASE)/tiny_shift.sdc) \
+	    > $(CASES_VIEWS_DIR)/intact.log 2>&1; then \
 	  echo "check-cases-views: the view check passes $(VIEW_CASE) as written"; \
 	else cat $(CASES_VIEWS_DIR)/intact.log; echo "check-cases-views: the view check failed the intact $(VIEW_CASE)"; exit 1; fi
 	$(call view_case,fast_view_slow,--lib FF=$(VIEW_CASE)/tiny_FF_slow.lib,timing views: clk -> q rising_edge cell_rise is not faster at FF)
 	$(call view_case,pin_missing,--lef $(VIEW_CASE)/tiny_pin_missing.lef,netlist: 1 ports not in the abstract)
 	$(call view_case,budget_easy,--sdc $(VIEW_CASE)/tiny_budget_easy.sdc,constraints: max output delay on q is 300.0 ps)
+	$(call view_case,shift_sources,--mode-sdc shift=$(VIEW_CASE)/tiny_shift_source.sdc,constraints shift: sources another file)
 
 # Leave the including Makefile's default goal as it was
 .DEFAULT_GOAL := $(HANDOFF_DEFAULT_GOAL)

@@ -12,8 +12,8 @@ constraints as timed (SDC), the parasitics of each corner (SPEF) and the GDS are
 - at every arc that the three corners share, the delays of the fast corner lie below the typical
   ones and those below the slow ones (a view written with several corners loaded fails this), and
   each corner's minimum period is within the clock's period;
-- the constraints define the design's clocks at their periods and hold the specification's port
-  budgets;
+- the constraints of each mode stand alone, without sourcing another file, define the design's clocks
+  at that mode's periods and hold the specification's port budgets of that mode;
 - each SPEF names the design and lists every port;
 - the GDS has one top cell of the die's size and a label for every pin, placed on that pin.
 
@@ -488,8 +488,13 @@ def check_timing_views(views, kit_pvt, clocks, periods, unread, constant, out):
         out.note(f"timing views: {compared} delay tables compared over FF, TT and SS")
 
 
-def check_sdc(path, ports, clocks_ns, port_budgets, out):
+def check_sdc(path, ports, clocks_ns, port_budgets, out, mode="func"):
+    label = "constraints" if mode == "func" else f"constraints {mode}"
     commands = sdc_commands(path)
+    # a hand-off file must stand alone, so it may not source another file
+    for command in commands:
+        if re.match(r"source\b", command):
+            out.fail(f"{label}: sources another file ({command})")
     clocks = {}
     unknown = set()
     for command in commands:
@@ -501,12 +506,12 @@ def check_sdc(path, ports, clocks_ns, port_budgets, out):
         for port in get_ports_names(command):
             if port not in ports and port not in unknown:
                 unknown.add(port)
-                out.fail(f"constraints: {port} is not a port of the abstract")
+                out.fail(f"{label}: {port} is not a port of the abstract")
     for clock, period_ns in clocks_ns.items():
         if clock not in clocks:
-            out.fail(f"constraints: no create_clock for {clock}")
+            out.fail(f"{label}: no create_clock for {clock}")
         elif abs(clocks[clock] - 1000 * period_ns) > 0.01:
-            out.fail(f"constraints: {clock} has a period of {clocks[clock]} ps, the design's is {1000 * period_ns:g} ns")
+            out.fail(f"{label}: {clock} has a period of {clocks[clock]} ps, the design's is {1000 * period_ns:g} ns")
     found = {}
     for command in commands:
         match = re.match(r"set_(input|output)_delay\s+([-\d.]+)\s+(.*)", command)
@@ -522,7 +527,7 @@ def check_sdc(path, ports, clocks_ns, port_budgets, out):
     checked = 0
     for budget in port_budgets:
         names = budget["name"] if isinstance(budget["name"], list) else [budget["name"]]
-        if "func" not in budget.get("modes", ["func"]):
+        if mode not in budget.get("modes", ["func"]):
             continue
         for kind in ("input", "output"):
             for unit in ("ns", "pct"):
@@ -537,7 +542,7 @@ def check_sdc(path, ports, clocks_ns, port_budgets, out):
                     for side, limit in zip(("min", "max"), budget[key]):
                         entries = found.get((kind, port, side))
                         if not entries:
-                            out.fail(f"constraints: no {side} {kind} delay on {port}")
+                            out.fail(f"{label}: no {side} {kind} delay on {port}")
                             continue
                         # with -add_delay every entry counts: the largest maximum and the smallest minimum
                         values = [value for value, _ in entries]
@@ -548,13 +553,26 @@ def check_sdc(path, ports, clocks_ns, port_budgets, out):
                         else:
                             want = clocks.get(clock, math.nan) * limit / 100
                         if not abs(value - want) <= 0.01:
-                            out.fail(f"constraints: {side} {kind} delay on {port} is {value} ps, the specification's "
+                            out.fail(f"{label}: {side} {kind} delay on {port} is {value} ps, the specification's "
                                      f"budget gives {want} ps")
                         checked += 1
     if checked == 0:
         out.fail("constraints: no port budget was found to check")
     else:
-        out.note(f"constraints: clocks {', '.join(sorted(clocks))}; {checked} port delays compared with the specification's budgets")
+        out.note(f"{label}: clocks {', '.join(sorted(clocks))}; {checked} port delays compared with the specification's budgets")
+
+
+def mode_periods(limits, clocks_ns, mode):
+    """Period of each design clock in a mode, from the first clock entry of the limits that names it."""
+    periods = {}
+    for clock in clocks_ns:
+        for entry in limits.get("timing", {}).get("clock", []):
+            names = entry["name"] if isinstance(entry["name"], list) else [entry["name"]]
+            if mode in entry.get("modes", [mode]) and any(fnmatch.fnmatchcase(clock, name) for name in names) \
+                    and "period_ns" in entry:
+                periods[clock] = entry["period_ns"]
+                break
+    return periods
 
 
 def check_gds(path, top, die, lef, out):
@@ -617,6 +635,8 @@ def main():
     parser.add_argument("--kit-lib", action="append", required=True, help="CORNER=PATH of a kit cell library")
     parser.add_argument("--netlist")
     parser.add_argument("--sdc")
+    parser.add_argument("--mode-sdc", action="append", default=[], metavar="MODE=PATH",
+                        help="the constraints of another mode as timed")
     parser.add_argument("--spef", action="append", help="CORNER=PATH")
     parser.add_argument("--gds")
     args = parser.parse_args()
@@ -684,6 +704,23 @@ def main():
             check_sdc(args.sdc, reference, clocks_ns, limits.get("timing", {}).get("port", []), out)
         except OSError as error:
             out.fail(f"constraints: can't be read: {error}")
+    mode_sdcs = []
+    for value in args.mode_sdc:
+        mode, _, path = value.partition("=")
+        if not mode or not path or mode == "func":
+            raise SystemExit(f"check_views: bad --mode-sdc '{value}', expected MODE=PATH for a mode other than func")
+        mode_sdcs.append((mode, path))
+    for mode, path in mode_sdcs:
+        if not lef:
+            break
+        periods = mode_periods(limits, clocks_ns, mode)
+        missing = sorted(set(clocks_ns) - set(periods))
+        if missing:
+            out.fail(f"constraints {mode}: the limits give no period in this mode for {', '.join(missing)}")
+        try:
+            check_sdc(path, reference, periods, limits.get("timing", {}).get("port", []), out, mode)
+        except OSError as error:
+            out.fail(f"constraints {mode}: can't be read: {error}")
     if lef:
         for corner, path in sorted(spefs.items()):
             try:
@@ -702,6 +739,7 @@ def main():
 
     given = ["abstract", f"timing views {','.join(sorted(libs))}"]
     given += ["netlist"] * bool(args.netlist) + ["constraints"] * bool(args.sdc)
+    given += [f"constraints {mode}" for mode, _ in mode_sdcs]
     given += [f"parasitics {','.join(sorted(spefs))}"] * bool(spefs) + ["gds"] * bool(args.gds)
     if out.items:
         print(f"check_views: FAIL, {len(out.items)} findings in: {'; '.join(given)}")
