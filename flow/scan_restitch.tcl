@@ -156,8 +156,9 @@ proc restitch_length {head_inst flops} {
     expr {double($total) / $dbu}
 }
 
-# Buffer that hands a chain to its scan_out port: walk back from the port through buffers to the one
-# whose input is a flop's output
+# Buffer that hands a chain to its scan_out port: walk back from the port through buffers that feed
+# nothing else. Repair can put a buffer on the last flop's output that also drives logic, and that one
+# must keep its input.
 proc restitch_out_buffer {chain} {
     set block [ord::get_db_block]
     set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
@@ -168,11 +169,33 @@ proc restitch_out_buffer {chain} {
         set input [$inst findITerm A]
         if {$input eq "NULL" || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} break
         set upstream [$input getNet]
+        set loads 0
+        foreach iterm [$upstream getITerms] { if {[$iterm isInputSignal]} { incr loads } }
         lassign [driver_of $upstream] up_kind up_what
-        if {$up_kind eq "pin" && [[$up_what getInst] findITerm SI] ne "NULL"} { return $inst }
-        set net $upstream
+        if {$up_kind eq "pin" && $loads == 1 && [llength [$upstream getBTerms]] == 0 \
+                && [regexp {^(BUF|HB)} [[[$up_what getInst] getMaster] getName]]} {
+            set net $upstream
+            continue
+        }
+        return $inst
     }
     error "scan_restitch: no buffer hands chain $chain to scan_out\[$chain\]"
+}
+
+# Driver of every input pin but the scan inputs, to show that the restitch changes no logic
+proc restitch_drivers {} {
+    set drivers {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            lassign [driver_of $net] kind what
+            set source [expr {$kind eq "pin" ? "[[$what getInst] getName]/[[$what getMTerm] getName]" : $what}]
+            dict set drivers "[$inst getName]/[[$iterm getMTerm] getName]" $source
+        }
+    }
+    return $drivers
 }
 
 # The flops of each chain, as stitched after placement: trace from the scan_in buffer through the SI
@@ -245,6 +268,8 @@ if {$restitch_new_count != $restitch_old_count} {
 }
 
 # Stitch each chain anew from its scan_in buffer, then hand its last flop to its scan_out buffer
+set restitch_drivers_before [restitch_drivers]
+set restitch_out_pins {}
 set restitch_old_nets {}
 set restitch_after 0.0
 for {set chain 0} {$chain < [llength $restitch_chains]} {incr chain} {
@@ -279,6 +304,7 @@ for {set chain 0} {$chain < [llength $restitch_chains]} {incr chain} {
         set previous [restitch_output_net $flop]
     }
     set out_input [$out_buffer findITerm A]
+    dict set restitch_out_pins "[$out_buffer getName]/A" 1
     set old [$out_input getNet]
     if {[$old getName] ne [$previous getName]} {
         dict set restitch_old_nets [$old getName] 1
@@ -296,4 +322,22 @@ foreach name [dict keys $restitch_old_nets] {
     set net [$restitch_block findNet $name]
     if {$net ne "NULL"} { restitch_prune $net }
 }
-puts [format "scan_restitch: links %.0f um in all (were %.0f um)" $restitch_after $restitch_before]
+# Check that every pin but the scan inputs and the scan-out buffers keeps its driver
+set restitch_changed {}
+set restitch_drivers_after [restitch_drivers]
+dict for {pin source} $restitch_drivers_after {
+    if {[dict exists $restitch_out_pins $pin]} continue
+    if {![dict exists $restitch_drivers_before $pin] || [dict get $restitch_drivers_before $pin] ne $source} {
+        lappend restitch_changed $pin
+    }
+}
+dict for {pin source} $restitch_drivers_before {
+    if {[dict exists $restitch_out_pins $pin] || [dict exists $restitch_drivers_after $pin]} continue
+    set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    if {[$restitch_block findInst $inst_name] ne "NULL"} { lappend restitch_changed $pin }
+}
+if {[llength $restitch_changed]} {
+    error "scan_restitch: [llength $restitch_changed] logic pins changed their driver, first [lrange $restitch_changed 0 4]"
+}
+puts [format "scan_restitch: links %.0f um in all (were %.0f um); no pin but the scan inputs changed its driver" \
+    $restitch_after $restitch_before]
