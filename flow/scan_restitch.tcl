@@ -182,6 +182,20 @@ proc restitch_out_buffer {chain} {
     error "scan_restitch: no buffer hands chain $chain to scan_out\[$chain\]"
 }
 
+# Whether a buffer feeds scan_out alone, through buffers that feed nothing else
+proc restitch_feeds_port_only {inst chain} {
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set net [[$inst findITerm Y] getNet]
+        set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        set ports [lmap bterm [$net getBTerms] { $bterm getName }]
+        if {[llength $loads] == 0} { return [expr {$ports eq [list "scan_out\[$chain\]"]}] }
+        if {[llength $loads] != 1 || [llength $ports] > 0} { return 0 }
+        set inst [[lindex $loads 0] getInst]
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { return 0 }
+    }
+    return 0
+}
+
 # Driver of every input pin but the scan inputs, to show that the restitch changes no logic
 proc restitch_drivers {} {
     set drivers {}
@@ -304,6 +318,9 @@ for {set chain 0} {$chain < [llength $restitch_chains]} {incr chain} {
         set previous [restitch_output_net $flop]
     }
     set out_input [$out_buffer findITerm A]
+    if {![restitch_feeds_port_only $out_buffer $chain]} {
+        error "scan_restitch: [$out_buffer getName], taken to hand chain $chain to scan_out, also feeds logic"
+    }
     dict set restitch_out_pins "[$out_buffer getName]/A" 1
     set old [$out_input getNet]
     if {[$old getName] ne [$previous getName]} {
