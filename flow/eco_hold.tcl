@@ -54,6 +54,40 @@ proc short_ends {} {
     return $ends
 }
 
+# Hold cell behind an input port on the worst hold path to a pin, or nothing
+proc port_cell_on_path {pin} {
+    set path [lindex [find_timing_paths -to $pin -path_delay min -group_path_count 1] 0]
+    if {$path eq ""} { return "" }
+    foreach point [get_property $path points] {
+        set name [get_full_name [get_property $point pin]]
+        if {[regexp {^(hold_port[0-9]*)/} $name -> inst_name]} { return $inst_name }
+    }
+    return ""
+}
+
+# Next hold cell up that covers a shortfall at FF, or the largest that setup at SS can pay for
+# The delays are those of the padding's table below, at FF and at SS.
+set hold_ladder {
+    {HB1xp67_ASAP7_75t_R 15 36}
+    {HB2xp67_ASAP7_75t_R 22 50}
+    {HB3xp67_ASAP7_75t_R 29 67}
+    {HB4xp67_ASAP7_75t_R 38 85}
+}
+proc larger_hold_cell {inst_name shortfall setup} {
+    set master [[[ord::get_db_block] findInst $inst_name] getMaster]
+    set index [lsearch -index 0 $::hold_ladder [$master getName]]
+    if {$index < 0} { return "" }
+    lassign [lindex $::hold_ladder $index] cell fast slow
+    set choice ""
+    foreach entry [lrange $::hold_ladder [expr {$index + 1}] end] {
+        lassign $entry larger larger_fast larger_slow
+        if {$setup < $larger_slow - $slow + $::setup_guard} break
+        set choice $larger
+        if {$larger_fast - $fast >= $shortfall} break
+    }
+    return $choice
+}
+
 # Driver of a net as {port NAME} or {pin INSTANCE|PIN}
 proc driver_of_net {net} {
     foreach bterm [$net getBTerms] {
@@ -211,11 +245,25 @@ for {set round 1} {$round <= 3} {incr round} {
     foreach inst [$block getInsts] { set padded_before([$inst getName]) 1 }
     global_route -start_incremental
     set padded 0
+    set resized {}
     foreach pin $ends {
         set setup [get_property $pin slack_max]
         if {![string is double -strict $setup]} { set setup 1e9 }
         set hold [get_property $pin slack_min]
         set shortfall [expr {$margin - $hold}]
+
+        # Take a larger hold cell behind the port where the worst path passes one, in place of a new cell
+        set port_cell [port_cell_on_path $pin]
+        if {$port_cell ne ""} {
+            if {[dict exists $resized $port_cell]} { continue }
+            set larger [larger_hold_cell $port_cell $shortfall $setup]
+            if {$larger ne ""} {
+                replace_cell $port_cell $larger
+                dict set resized $port_cell $larger
+                unset -nocomplain padded_before($port_cell)
+                continue
+            }
+        }
         set pad_cell ""
         foreach entry $pad_cells {
             lassign $entry cell covers setup_cost
@@ -231,8 +279,8 @@ for {set round 1} {$round <= 3} {incr round} {
         incr padded
     }
     incr added $padded
-    puts "eco: round $round adds $padded buffers"
-    if {$padded == 0} { break }
+    puts "eco: round $round adds $padded buffers and takes a larger cell behind [dict size $resized] ports"
+    if {$padded == 0 && [dict size $resized] == 0} { break }
 
     # Place the new buffers, leaving every other cell where it is
     set held {}
