@@ -14,12 +14,14 @@ integration notes tell you how to connect, clock and configure the block.
 Delivery
 --------
 
-Release 1.0 is commit 2755fff of this repository.
-Its whole sign-off, run from a clean clone with the release bars of the
-sign-off command, passed (``SIGNOFF PASS``, 30 checks), and so did every one
-of the project's own scripts (``runs/2026-12-21-release-signoff.rst``).
-The figures below come from the whole sign-off of commit 80522c2, whose layout
-is the same (the release commit adds only records), unless a row says
+Release 1.1 recovers most of the repair buffers of release 1.0 (commit
+2755fff), with the same RTL, outline, pins and limits
+(``runs/2026-12-21-hold-recovery.rst``).
+The README's Release table names its commit and the verdict of its release
+run.
+The figures below come from the whole sign-off of commit 911cf26, run from a
+clean clone beside the locked limits, which passed (``SIGNOFF PASS``, 29
+checks) with every one of the project's own scripts, unless a row says
 otherwise.
 
 =================== =========================================================== =========================
@@ -30,8 +32,8 @@ Timing views        ``views/l2p_engine_SS.lib``, ``_TT.lib``, ``_FF.lib``       
 GDS                 ``build/l2p_engine/views/l2p_engine.gds``                   ``make views``
 Netlist             ``build/l2p_engine/views/l2p_engine.v``                     ``make views``
 Parasitics          ``build/l2p_engine/views/l2p_engine_SS.spef`` and so on     ``make views``
-Constraints         ``build/l2p_engine/views/l2p_engine_func.sdc``, and         ``make views``
-                    ``constraints/l2p_engine_shift.sdc`` for scan shift
+Constraints         ``build/l2p_engine/views/l2p_engine_func.sdc`` and              ``make views``
+                    ``l2p_engine_shift.sdc``, both as timed
 Kit set-up          ``scripts/kit_setup.tcl`` (``make kit-setup``)              committed
 =================== =========================================================== =========================
 
@@ -55,8 +57,9 @@ against the specification's limits (``runs/2026-12-21-view-check.rst``):
 - every delay table of the FF view is faster than the TT one, and that faster
   than the SS one (2,208 tables), which a view written with several corners
   loaded fails;
-- the constraints define both clocks at their periods and hold the port
-  budgets of the specification on every port (2,216 delays).
+- the constraints of each mode stand alone, without sourcing another file,
+  define both clocks at that mode's periods and hold the port budgets of the
+  specification on every port (2,216 delays in each mode).
 
 It does not time the views (``make view-compare`` does) and reads nothing of
 the GDS but its top cell, outline and labels. The GDS of the views is a copy of
@@ -68,13 +71,14 @@ Targets
 ================================ ================== ==================================== ==========
 Target                           Limit              Measured                             Source
 ================================ ================== ==================================== ==========
-Setup slack, func, SS / TT / FF  0 ps               +44.5 / +199.3 / +280.7 ps           sign-off
-Setup slack, shift, SS / TT / FF 0 ps               +561.0 / +779.8 / +898.5 ps          sign-off
-Hold slack, SS / TT / FF         0 ps               +36.5 / +21.8 / +13.0 ps, both modes sign-off
-Clock insertion, registers and   350 ps             278.2 ps at SS                       own report
+Setup slack, func, SS / TT / FF  0 ps               +46.0 / +193.0 / +272.1 ps           sign-off
+Setup slack, shift, SS / TT / FF 0 ps               +530.8 / +761.4 / +885.8 ps          sign-off
+Hold slack, SS / TT / FF         0 ps               +37.1 / +23.0 / +13.0 ps, both modes sign-off
+Clock insertion, registers and   350 ps             287.9 ps at SS                       own report
 SRAMs
-Clock skew, registers and SRAMs  80 ps              39.7 ps at SS                        own report
-Clock-pin slew at TT             60 ps              32.5 ps                              sign-off
+Clock skew, registers and SRAMs  80 ps              68.6 ps at SS                        own report
+Clock-pin slew at TT             60 ps              33.9 ps                              sign-off
+Port-register skew               62.5 ps            39.9 ps at SS                        sign-off
 SLVT share                       25% of cells       1.6%                                 own report
 Static IR drop, VDD / VSS        3%                 1.85% / 1.82%                        sign-off
 Hit latency, sustained run       6 cycles           5 cycles                             testbench
@@ -82,42 +86,44 @@ Commit rate, sustained run       2 cycles per op    1.998                       
 Lookup rate, sustained run       1 cycle per op     1.000                                testbench
 Die area                         36,016 um2         36,015.8 um2 (238.626 x 150.93 um)   sign-off
 Withdrawn shape                  none               none in netlist or GDS               own check
-Power on the workload, TT        --                 54.0 mW, 43.0 mW of it in the        sign-off
+Power on the workload, TT        --                 53.8 mW, 43.0 mW of it in the        sign-off
                                                     SRAMs (an estimate)
-Cells                            about 50,000       50,927 after synthesis, 62,558       sign-off
+Cells                            about 50,000       50,927 after synthesis, 58,954       sign-off
                                                     placed
+Repair buffers                   --                 7,000, 1,086 of them for hold        own report
 ================================ ================== ==================================== ==========
 
-Every figure of the table was measured on commit 80522c2
-(``runs/2026-12-21-release-signoff.rst``).
+Every figure of the table was measured on commit 911cf26
+(``runs/2026-12-21-hold-recovery.rst``).
 
 Worst paths
 -----------
 
-The worst setup paths at SS enter at the relocation and commit ports and end
-on the intake's slot registers after the same-LBA search; the worst is
-``relocation_data[29]`` to ``u_intake.slot_block[33]`` at +44.5 ps.
-The first path inside the block that touches an SRAM is the counter
-read-modify-write into ``g_file[1]``, and the bank select of the map cache has
-more than 600 ps in hand.
-The worst hold paths at FF are scan links and SRAM write-data pins, which the
-repair after routing padded to +13.0 ps; the chip's flat timing may read them
-up to 6 ps worse, which still leaves 7 ps.
-The run record ``runs/2026-12-21-hold-repair.rst`` lists the ten worst paths
-of each kind.
+The worst setup paths at SS enter at ``m_axi_awready`` and end on the AXI
+manager's slot registers, at +46.0 ps at sign-off; the next come from the
+journal's sent pointer into the packer.
+The bank select of the map cache has more than 600 ps in hand.
+The worst hold paths at FF are scan links, SRAM write-data pins and the fill
+buffer behind the earlier-clocked read-data registers, which the repair after
+routing padded to +13.0 ps; the chip's flat timing may read them up to 6 ps
+worse, which still leaves 7 ps.
+The run record ``runs/2026-12-21-hold-recovery.rst`` lists the ten worst hold
+paths and the repair buffers by kind against release 1.0.
 
 Clock insertion
 ---------------
 
 ``core_clk`` enters at the south-west corner and reaches the registers and
-SRAM clock pins between 238.5 and 278.2 ps at SS (derated, own report on the
+SRAM clock pins between 219.3 and 287.9 ps at SS (derated, own report on the
 extracted wires).
-The port budgets count from the mean arrival at the port registers, which
-sign-off measured at 236.5 ps at SS, 184.3 ps at TT and 156.7 ps at FF.
+The earliest are the 174 AXI read-data registers whose clock gates were moved
+one stage nearer the root; the SRAM clock pins lie between 249.8 and 269.2 ps.
+The port budgets count from the mean arrival at the registers, which
+sign-off measured at 243.4 ps at SS, 190.5 ps at TT and 162.6 ps at FF.
 Balance the DRAM controller's tree against that mean, because the port
 budgets assume it.
 The timing views carry the tree as the clock pin's clock tree paths, nominal,
-from 205.1 to 255.7 ps at SS, 161.6 to 201.9 ps at TT and 138.2 to 174.2 ps
+from 189.8 to 263.8 ps at SS, 149.9 to 207.8 ps at TT and 128.3 to 179.0 ps
 at FF at a 10 ps clock slew; add your own 5% derate to them.
 
 IR drop analysis
@@ -173,6 +179,8 @@ What the checks leave out or estimate
   logic that decides nothing (a compare bit that only an unused state code
   sets, the order of the counter clear, and a redundant term of the fill issue
   condition); the testbench's README gives the reasons.
-- The repair buffers are not minimized. About 2,650 hold buffers sit on scan
-  links between clock-gate branches and about 1,050 on the AXI inputs, which
-  are listed for area and power recovery after release.
+- The scan chains follow the clock tree, so they no longer start and end
+  beside the scan pins, and their links are 53.8 mm long against 28.9 mm when
+  stitched by location.
+- The timing buffers (4,780) are not minimized; the repair after the clock
+  tree varies by several hundred of them from one layout to the next.

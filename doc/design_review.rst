@@ -489,3 +489,100 @@ nothing was run for it.
        block. The insertion cap is what the block promises, and the
        integration notes give the measured mean arrival.
      - integration notes
+
+Review of the hold recovery
+---------------------------
+
+The hold recovery of release 1.1 changes the scan stitching, the clock of the
+AXI read-data registers and the cells and margins of hold repair (the
+specification's clock tree section).
+The review worked from the requirements and the changed plan alone, with
+arithmetic on the plan's own figures; nothing was run for it.
+It was held after the first three trial layouts (A to C of the run record) and
+before the layouts that decided the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 37 15
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - H1
+     - The clock move of the read-data registers is quoted at SS, while their
+       hold shortfall of about 42 ps is at FF, where one buffer stage moves
+       about 0.6 times as much (15 to 29 ps). Every one of the 526 ends would
+       still be 13 to 27 ps short, which takes at least one cell each, and the
+       fill buffer behind the read-data register loses the same time.
+     - major
+     - Confirmed: with the clock move alone the AXI inputs kept 500 to 800
+       hold cells. Each read-data input now gets one hold cell behind its
+       port, sized for the worse of its two registers, which serves both. The
+       fill buffer paths are among the ten worst hold paths at FF, padded to
+       13 ps.
+     - ``runs/2026-12-21-hold-recovery.rst`` (trials V2, V3), path report
+   * - H2
+     - Where the walk climbs back up the tree it joins a branch's earliest
+       flop to the next branch's latest. With 10% derate over a path that
+       parts near the root and 40 ps of spread, such a link misses the 13 ps
+       margin by up to 40 ps, and there is at least one such link per gated
+       branch, about 400 in all.
+     - major
+     - Measured instead of estimated: the routed trials of the tree-ordered
+       stitch held 18 to 28 hold cells on scan links, because most climbs
+       are between leaves of one buffer or between gated branches under one
+       leaf. No lockup latch is needed for the target, and the scan shift
+       simulation traces only flops, buffers and inverters.
+     - ``runs/2026-12-21-hold-recovery.rst``, scan shift simulation
+   * - H3
+     - Chains are cut by count, so a cut can fall on a synchronizer's first
+       stage, and moving the cut would unbalance two chains.
+     - minor
+     - The restitch keeps the count: if a chain's last flop is a first stage,
+       the nearest earlier flop that is not one takes its place at the end,
+       within the same chain.
+     - sign-off crossings check
+   * - H4
+     - The walk starts chain 0 at the latest flops, which may lie far from the
+       west-edge scan pins, and the chain ends at the earliest. The scan port
+       registers then sit far from their pins and at the extremes of the
+       arrivals, which the port-register skew bar also judges.
+     - minor
+     - Accepted. The scan ports keep their buffers at the pins and half the
+       period as budget; the longer wires are timed by sign-off in both modes,
+       and the port-register skew is a sign-off figure.
+     - sign-off slack and clocks
+   * - H5
+     - The plan's own figures leave 17 buffers of margin on the 7,500 target
+       (5,270 other repair buffers, 1,613 other hold buffers, 300 and 300),
+       and die-crossing scan wires load functional nets, which can add timing
+       buffers and power.
+     - major
+     - Confirmed on the trials: the tree-ordered stitch nearly doubled the
+       scan wire, and the timing buffers rose by up to 950. Hold repair at
+       global route, which put in about five cells for each end that missed,
+       was dropped, and surplus hold cells are taken out on the routed block;
+       the other hold buffers fell to 767.
+     - ``runs/2026-12-21-hold-recovery.rst``, sign-off power
+   * - H6
+     - The move leaves out the 80 ps skew limit: read-data registers moved to
+       be the earliest sinks can push the spread over 80 ps.
+     - major
+     - Confirmed: gates hung directly on nets above the leaves slowed every
+       leaf below those nets and took the skew to 81.9 ps. Gates now move only
+       onto leaf nets, at most four to a net (67.5 ps), and the clock report
+       judges the skew.
+     - clock report, ``runs/2026-12-21-hold-recovery.rst`` (trials D, G1)
+   * - H7
+     - Only the hold cells' FF delays are given. An RVT ``HB4xp67`` costs
+       about 85 ps at SS, and an end such as ``m_axi_awready`` with +46 ps of
+       setup may have no cell that fits.
+     - minor
+     - The routed-block padding takes the smallest cell that covers the
+       shortfall and whose SS delay (36, 50, 67 and 85 ps) the end's setup
+       slack can pay with 30 ps to spare, and leaves an end alone with a
+       message where none fits. The RVT libraries and LEF were already in
+       every step.
+     - sign-off slack, ECO log

@@ -63,9 +63,11 @@ Clocks
 The block's clock tree has an insertion delay of 350 ps or less, so that you
 can balance it against the DRAM controller's tree.
 On the signed-off layout the latest register or SRAM clock pin is reached
-278 ps after the pin at the slow corner, and the mean arrival at the port
-registers, from which the port delays count, is 237 ps at SS, 184 ps at TT
-and 157 ps at FF (sign-off of commit 80522c2).
+288 ps after the pin at the slow corner, and the mean arrival at the
+registers, from which the port delays count, is 243 ps at SS, 191 ps at TT
+and 163 ps at FF (sign-off of commit 911cf26).
+The AXI read-data registers are clocked up to 40 ps before that mean at SS,
+so that their inputs need less hold padding at a zero minimum input delay.
 ``ring_clk`` is the register ring's 100 MHz clock, asynchronous to
 ``core_clk``.
 For scan shift, run both pins at 100 MHz with ``scan_en`` high.
@@ -237,9 +239,8 @@ LEF                 The abstract, with pins on their edges and layers, signals
 Liberty             A timing model for each of SS, TT and FF
 Netlist             The final Verilog netlist, scan included
 SPEF                The parasitics extracted from the final layout
-SDC                 The ``func`` constraints as timed, with the port delays
-                    counted from the built tree, and the ``shift`` constraints
-                    in ``constraints/``
+SDC                 The ``func`` and ``shift`` constraints as timed, with the
+                    port delays counted from the built tree
 Kit set-up          ``scripts/kit_setup.tcl``, which builds the macro list from
                     the installed kit without ``fakeram7_256x256`` and writes
                     the paths of the kit and the views (see below). Use it at
@@ -253,8 +254,8 @@ The timing views were written from the ``func`` constraints without the input
 driving cells, so that your level adds its own drivers once.
 ``make view-compare`` times each view against the routed block in the same
 corner, both with an ideal clock at the pin, zero port delays, a 10 ps input
-slew and 5 fF loads (run record ``runs/2026-12-21-release-signoff.rst``).
-The setup and hold checks at the inputs agree with the block within 0.3 ps at
+slew and 5 fF loads (run on the layout of commit 911cf26).
+The setup and hold checks at the inputs agree with the block within 0.6 ps at
 every corner, and carry the block's 5% derate.
 The delays (clock to output and the clock tree paths of ``core_clk``) are
 nominal: the block's derated figures are 5% above them for the late value and
@@ -265,11 +266,11 @@ none to its checks.
 =============================================== ============= ============= =============
 Arc, view against block                         SS            TT            FF
 =============================================== ============= ============= =============
-Setup slack, ``m_axi_rdata[0]``                 1205.4/1205.1 1232.4/1232.2 1245.8/1245.5
-Hold slack, ``commit_data[0]``                  -125.6/-125.6 -114.4/-114.4 -109.9/-110.0
-Clock to ``lookup_resp_data[0]``, late          478.9/503.0   341.3/358.7   266.8/280.3
-Clock to ``m_axi_wdata[0]``, late               451.7/474.3   329.4/345.9   263.0/276.2
-Clock tree path of ``core_clk``, late           255.7/268.5   201.9/212.0   174.2/182.9
+Setup slack, ``m_axi_rdata[0]``                 1242.3/1241.7 1258.7/1258.2 1267.2/1266.6
+Hold slack, ``commit_data[0]``                  -141.4/-141.4 -126.8/-126.8 -122.0/-122.0
+Clock to ``lookup_resp_data[0]``, late          531.4/558.0   380.3/399.0   298.0/312.9
+Clock to ``m_axi_wdata[0]``, late               446.7/468.9   326.4/342.7   260.3/273.3
+Clock tree path of ``core_clk``, late           263.8/277.0   207.8/218.2   179.0/187.9
 =============================================== ============= ============= =============
 
 Figures are in ps.

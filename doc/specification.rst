@@ -542,7 +542,7 @@ gates to a net: 21 to 46 ps earlier at SS on the placement wires.
 A gate whose leaf buffer is fed from a net above the leaves keeps its clock:
 hung on such a net, the gates' wires slowed every leaf below it by 10 to 20 ps
 and took the skew over 80 ps.
-On the first layout six of the 18 gates moved.
+On the release layout six of the 18 gates moved.
 Second, each read-data input gets one hold cell between its port and its input
 buffer, so that one cell serves both registers.
 It is the smallest of ``HB1xp67`` to ``HB4xp67`` that brings the worst hold

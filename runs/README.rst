@@ -183,6 +183,37 @@ report.
      - 0
      - 11,244 (placed cells)
      - ``2026-12-21-view-check.rst``
+   * - 2026-12-21
+     - hold recovery trials A to V4, repair buffers 10,361 down to 6,907
+     - routed, flow's timing (FF)
+     - --
+     - --
+     - +13.0 (FF)
+     - --
+     - --
+     - --
+     - ``2026-12-21-hold-recovery.rst``
+   * - 2026-12-21
+     - whole sign-off on 3f0ef5b, SIGNOFF FAIL (equivalence, gate-level runs)
+     - GDS and sign-off (routed, SS)
+     - +80.6
+     - 0
+     - +13.0 (FF)
+     - 220
+     - 0
+     - --
+     - ``2026-12-21-hold-recovery.rst``
+   * - 2026-12-21
+     - whole sign-off on 911cf26 with the record, SIGNOFF PASS, 7,000 repair
+       buffers
+     - GDS and sign-off (routed, SS)
+     - +46.0
+     - 0
+     - +13.0 (FF)
+     - 216
+     - 0
+     - 10,854 (placed cells)
+     - ``2026-12-21-hold-recovery.rst``
 
 The area of the first row is the cell area of a synthesis without clock gating
 and is not comparable with the later rows, which give the area figure of the
