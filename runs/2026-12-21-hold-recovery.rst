@@ -212,6 +212,28 @@ ran again once the cells that the layout steps may use changed, and the tree
 built on the new placement spanned 261.1 to 289.3 ps at the clock tree step,
 against 254.3 to 283.9 ps for release 1.0.
 
+Release run
+-----------
+
+The release run of 1.1, ``make signoff SIGNOFF_FLAGS=--release`` on commit
+1d4ac16 from a clean clone beside the locked limits, rebuilt the layout from
+synthesis with an empty build folder on another machine (85 minutes in all,
+four threads for the layout steps) and passed:
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 22 s
+   PASS  slack        42 of 42 items passed, 726 s
+   PASS  clocks       16 of 16 items passed, 3573 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS l2p_engine: 30 passed; not applicable: frozen, antenna, levels, faults
+   own-checks: all passed
+
+Its figures equal those of 911cf26 above (setup +46.0 ps, hold +13.0 ps,
+53.83 mW, IR drop 1.85% and 1.82%), and the record check found them equal to
+``runs/signoff.csv``, so the layout steps repeat exactly from the committed
+files.
+
 Unchecked
 ---------
 

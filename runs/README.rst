@@ -214,6 +214,17 @@ report.
      - 0
      - 10,854 (placed cells)
      - ``2026-12-21-hold-recovery.rst``
+   * - 2026-12-21
+     - release run on 1d4ac16, rebuilt from synthesis, SIGNOFF PASS, same
+       figures as 911cf26
+     - GDS and sign-off (routed, SS)
+     - +46.0
+     - 0
+     - +13.0 (FF)
+     - 216
+     - 0
+     - 10,854 (placed cells)
+     - ``2026-12-21-hold-recovery.rst``
 
 The area of the first row is the cell area of a synthesis without clock gating
 and is not comparable with the later rows, which give the area figure of the
