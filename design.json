@@ -27,8 +27,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 1.25,
-      "target_ns": 1.25
+      "period_ns": 1.07,
+      "target_ns": 1.07
     },
     {
       "port": "ring_clk",

@@ -87,11 +87,13 @@ set_input_delay {*}$ring_reference -min 0 -add_delay [get_ports scan_en]
 
 # Clock-domain crossings
 # Core and ring clocks are asynchronous. Every path between them passes a synchronizer or the Gray-coded
-# FIFO, so its data delay is bounded to one core period and hold does not apply.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# FIFO, so its data delay is bounded and hold does not apply. The bound is 1,070 ps in every mode of both
+# speed grades: one functional core period of the LPDDR4X-3733 grade, within the 1.25 ns crossing bound
+# of the 3200 grade as well. It is a literal, not core_period, which is 10 ns in shift.
+set_max_delay 1070 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # The same bound holds from the ring side into the core.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay 1070 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
 # Asynchronous resets
@@ -99,6 +101,6 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_input_delay {*}$core_reference 0 [get_ports {core_rst_n axi_rst_n}]
 set_input_delay {*}$ring_reference 0 [get_ports ring_rst_n]
 # The reset inputs assert asynchronously and are released through synchronizers in each domain,
-# so their delay is bounded to one core period and hold does not apply.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n ring_rst_n}]
+# so their delay is bounded to the same 1,070 ps as the crossings and hold does not apply.
+set_max_delay 1070 -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n axi_rst_n ring_rst_n}]

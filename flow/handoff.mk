@@ -10,22 +10,24 @@ VIEW_CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3)
 CASES_VIEWS_DIR = $(BUILD_DIR)/check_cases_views
 VIEW_CASE = tests/cases/views_tiny
 
-# Run the view check, with 1 the top, 2 the folder of the design, config and limits files, 3 the die,
+# Run the view check, with 1 the top, 2 the folder of the design, config and limits files (empty for the
+# block's own, those of the grade given), 3 the die,
 # 4 the abstract, 5 the folder and prefix of the timing views, and 6 more options
-view_check = scripts/check_views.py --top $(1) --design $(2)design.json --config $(2)$(if $(2),config.toml,signoff/l2p_engine.toml) \
-  --limits $(2)$(if $(2),limits.toml,signoff/l2p_engine.limits.toml) --die $(3) --lef $(4) \
+view_check = scripts/check_views.py --top $(1) --design $(2)$(if $(2),design.json,$(GRADE_DESIGN)) \
+  --config $(2)$(if $(2),config.toml,$(GRADE_CONFIG)) --limits $(2)$(if $(2),limits.toml,$(GRADE_LIMITS)) --die $(3) --lef $(4) \
   $(foreach corner,SS TT FF,--lib $(corner)=$(5)_$(corner).lib --kit-lib $(corner)=$(call VIEW_KIT_LIB,$(corner))) $(6)
 
 .PHONY: check-views check-cases-views
 
-# Every view that make views writes, judged against the others and the specification's limits
+# Every view that make views writes, judged against the others and the specification's limits of the
+# grade given, with that grade's functional constraints
 check-views: $(STAMP_DIR)/views.done
 	@mkdir -p $(REPORT_DIR)
 	$(VIEW_CHECK_PYTHON) $(call view_check,$(DESIGN_TOP),,$(VIEW_DIE),$(VIEW_DIR)/$(DESIGN_TOP).lef,$(VIEW_DIR)/$(DESIGN_TOP),\
-	  --netlist $(VIEW_DIR)/$(DESIGN_TOP).v --sdc $(VIEW_DIR)/$(DESIGN_TOP)_func.sdc \
+	  --netlist $(VIEW_DIR)/$(DESIGN_TOP).v --sdc $(VIEW_DIR)/$(DESIGN_TOP)_$(GRADE_MODE).sdc \
 	  --mode-sdc shift=$(VIEW_DIR)/$(DESIGN_TOP)_shift.sdc --gds $(VIEW_DIR)/$(DESIGN_TOP).gds \
-	  $(foreach corner,SS TT FF,--spef $(corner)=$(VIEW_DIR)/$(DESIGN_TOP)_$(corner).spef)) > $(REPORT_DIR)/check_views.txt 2>&1; \
-	  status=$$?; cat $(REPORT_DIR)/check_views.txt; exit $$status
+	  $(foreach corner,SS TT FF,--spef $(corner)=$(VIEW_DIR)/$(DESIGN_TOP)_$(corner).spef)) > $(REPORT_DIR)/check_views_$(GRADE).txt 2>&1; \
+	  status=$$?; cat $(REPORT_DIR)/check_views_$(GRADE).txt; exit $$status
 
 # Run the check on the small block with one input swapped for a faulty one, with 1 the case's name,
 # 2 the option and file that replace the intact ones, and 3 the finding expected
@@ -40,15 +42,19 @@ define view_case
 	  echo "check-cases-views: the view check fails on the case $(1), as it must"; fi
 endef
 
-# The committed abstract and timing views pass, the small block passes as written, and each faulty
-# copy of one of its views fails for its own reason
+# The committed abstract and timing views pass at the grade they were closed at, the small block passes
+# as written, and each faulty copy of one of its views fails for its own reason. The committed views are
+# still those of release 1.1, closed at the 3200 grade; their SS view does not meet the 3733 grade's
+# period, so they are judged at 3200 until the views of the 3733 layout are committed.
+COMMITTED_VIEWS_GRADE ?= 3200
 check-cases: check-cases-views
+check-cases-views: GRADE = $(COMMITTED_VIEWS_GRADE)
 check-cases-views:
 	@mkdir -p $(CASES_VIEWS_DIR)
 	@if python3 $(call view_check,$(DESIGN_TOP),,$(VIEW_DIE),views/$(DESIGN_TOP).lef,views/$(DESIGN_TOP)) \
 	    > $(CASES_VIEWS_DIR)/committed.log 2>&1; then \
-	  tail -1 $(CASES_VIEWS_DIR)/committed.log | sed 's/^check_views: /check-cases-views: committed views: /'; \
-	else cat $(CASES_VIEWS_DIR)/committed.log; echo "check-cases-views: the view check failed the committed views"; exit 1; fi
+	  tail -1 $(CASES_VIEWS_DIR)/committed.log | sed 's/^check_views: /check-cases-views: committed views, grade $(GRADE): /'; \
+	else cat $(CASES_VIEWS_DIR)/committed.log; echo "check-cases-views: the view check failed the committed views at grade $(GRADE)"; exit 1; fi
 	@if python3 $(call view_check,tiny,$(VIEW_CASE)/,10 10,$(VIEW_CASE)/tiny.lef,$(VIEW_CASE)/tiny,\
 	    --netlist $(VIEW_CASE)/tiny.v --sdc $(VIEW_CASE)/tiny.sdc --mode-sdc shift=$(VIEW_CASE)/tiny_shift.sdc) \
 	    > $(CASES_VIEWS_DIR)/intact.log 2>&1; then \

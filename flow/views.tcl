@@ -28,10 +28,11 @@ rename view_set_driving_cell set_driving_cell
 # Load the routed wires, which OpenROAD extracted from the final DEF with the vias' resistance
 read_spef $out/${top}_${corner}.spef
 
-# Write the shift-mode constraints as timed, in a session of their own
-if {[info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) eq "shift"} {
-    write_sdc -no_timestamp $out/${top}_shift.sdc
-    puts "views: wrote $out/${top}_shift.sdc"
+# Write the constraints of another mode or grade as timed (shift, or func_3200 for the 3200 grade's
+# functional mode), in a session of their own
+if {[info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) ne "func"} {
+    write_sdc -no_timestamp $out/${top}_$::env(VIEW_MODE).sdc
+    puts "views: wrote $out/${top}_$::env(VIEW_MODE).sdc"
     exit
 }
 

@@ -28,7 +28,7 @@ if {$source eq "block"} {
 # Time both with the same plain boundary
 # The clock and the ports are ideal, and the derates of the functional constraints go on the block's own
 # cells only, because the view was written with them and carries them in its arcs.
-create_clock -name core_clk -period 1250 [get_ports core_clk]
+create_clock -name core_clk -period $::env(COMPARE_PERIOD) [get_ports core_clk]
 set_propagated_clock [get_clocks core_clk]
 set_clock_uncertainty -setup 40 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]

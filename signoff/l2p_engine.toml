@@ -1,6 +1,8 @@
-# The bump feed points are generated from the final DEF by scripts/bump_sources.py
+# LPDDR4X-3200 grade: the layout of the 3733 grade, timed with the core clock at 1.25 ns
+# The bump feed points are generated from the final DEF by scripts/bump_sources.py. The design
+# description of this grade is generated from design.json by scripts/grade_design.py.
 include = ["signoff/l2p_engine.limits.toml", "signoff/l2p_engine.bumps.toml"]
-design = "design.json"
+design = "design_3200.json"
 
 [files]
 synth = "build/l2p_engine/synth/l2p_engine.v"
@@ -9,7 +11,7 @@ gds = "build/l2p_engine/final/l2p_engine.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/l2p_engine_func.sdc"]
+sdc = ["constraints/l2p_engine_func_3200.sdc"]
 
 [[mode]]
 name = "shift"
