@@ -6,25 +6,29 @@ Timing is at the slow corner (SS) with ideal clocks and placement wire
 estimates unless the stage says otherwise; WNS and TNS are for the ``func``
 mode, and the ``shift`` mode is given where it was run.
 Overflow is the global router's, and DRC the detailed router's count.
-Area is the synthesis report's area, which includes the SRAM macros, except for
-the full pass, which gives the placed standard-cell area of the sign-off
-report.
+Synthesis area is the synthesis report's area, which includes the SRAM macros.
+Placed cell area is the standard-cell area of the placed design in the sign-off
+report, without the macros.
+Period is that of ``core_clk`` in the functional mode that the run timed.
 
 .. list-table::
    :header-rows: 1
 
    * - Date
      - Run
+     - Period (ps)
      - Stage reached
      - WNS (ps)
      - TNS (ps)
      - Hold (ps)
      - Overflow
      - DRC
-     - Area (um2)
+     - Synthesis area (um2)
+     - Placed cell area (um2)
      - Record
    * - 2026-12-20
      - first RTL, 32 entries
+     - 1,250
      - global placement
      - -84
      - -3,638
@@ -32,9 +36,11 @@ report.
      - --
      - --
      - 9,991
+     - --
      - ``2026-12-20-first-placement.rst``
    * - 2026-12-20
      - 32 entries, gates by synthesis
+     - 1,250
      - synthesis
      - --
      - --
@@ -42,9 +48,11 @@ report.
      - --
      - --
      - 17,400.6
+     - --
      - ``2026-12-20-inflight-size.rst``
    * - 2026-12-20
      - 24 entries
+     - 1,250
      - synthesis
      - --
      - --
@@ -52,9 +60,11 @@ report.
      - --
      - --
      - 16,494.3
+     - --
      - ``2026-12-20-inflight-size.rst``
    * - 2026-12-20
      - 24 entries
+     - 1,250
      - global placement
      - -95.4
      - -1,137.3
@@ -62,9 +72,11 @@ report.
      - --
      - --
      - 16,494.3
+     - --
      - ``2026-12-20-first-placement.rst``
    * - 2026-12-20
      - journal credit a cycle later
+     - 1,250
      - global placement
      - -17.3 (shift +870)
      - -67.8
@@ -72,9 +84,11 @@ report.
      - --
      - --
      - 16,494.3
+     - --
      - ``2026-12-20-first-placement.rst``
    * - 2026-12-20
      - held header record, outline re-derived
+     - 1,250
      - global placement
      - +23.8 (shift +985)
      - 0
@@ -82,19 +96,23 @@ report.
      - --
      - --
      - 16,675.1
+     - --
      - ``2026-12-20-commit-rate.rst``
    * - 2026-12-20
      - full pass on 755f980
+     - 1,250
      - GDS and sign-off (routed, SS)
      - +39.8
      - 0
      - +6.8 (FF)
      - 197
      - 0
-     - 10,987 (placed cells)
+     - --
+     - 10,987
      - ``2026-12-20-first-signoff.rst``
    * - 2026-12-20
      - second layout on 81c410c
+     - 1,250
      - GDS, partial sign-off (routed)
      - met at every corner
      - 0
@@ -102,9 +120,11 @@ report.
      - 239
      - 0 antenna
      - 16,675.1
+     - --
      - ``2026-12-20-second-layout.rst``
    * - 2026-12-20
      - own SRAM clock buffers, SLVT tree
+     - 1,250
      - detailed route (routed, SS)
      - +51.9
      - 0
@@ -112,29 +132,35 @@ report.
      - 203
      - 0
      - --
+     - --
      - ``2026-12-20-clock-tree.rst``
    * - 2026-12-20
      - whole sign-off on e7434fd
+     - 1,250
      - GDS and sign-off (routed, SS)
      - +50.5
      - 0
      - +9.1 (FF)
      - 203
      - 0
-     - 11,232 (placed cells)
+     - --
+     - 11,232
      - ``2026-12-20-whole-signoff.rst``
    * - 2026-12-20
      - whole sign-off on 50fde02, SIGNOFF PASS
+     - 1,250
      - GDS and sign-off (routed, SS)
      - +44.9
      - 0
      - +6.5 (FF)
      - 209
      - 0
-     - 11,218 (placed cells)
+     - --
+     - 11,218
      - ``2026-12-20-whole-signoff.rst``
    * - 2026-12-21
      - hold padding after routing, layout of 4177e98
+     - 1,250
      - routed, extracted (FF)
      - +43.1
      - 0
@@ -142,30 +168,37 @@ report.
      - 209
      - 0
      - --
+     - --
      - ``2026-12-21-hold-repair.rst``
    * - 2026-12-21
      - whole sign-off on 80522c2, SIGNOFF PASS, lock judged
+     - 1,250
      - GDS and sign-off (routed, SS)
      - +44.5
      - 0
      - +13.0 (FF)
      - 209
      - 0
-     - 11,244 (placed cells)
+     - --
+     - 11,244
      - ``2026-12-21-release-signoff.rst``
    * - 2026-12-21
      - release run on 2755fff, SIGNOFF PASS under the release bars
+     - 1,250
      - GDS and sign-off (routed, SS)
      - +44.5
      - 0
      - +13.0 (FF)
      - 209
      - 0
-     - 11,244 (placed cells)
+     - --
+     - 11,244
      - ``2026-12-21-release-signoff.rst``
    * - 2026-12-21
      - check of the hand-off views of the release layout, passed
+     - 1,250
      - views of the routed layout
+     - --
      - --
      - --
      - --
@@ -175,16 +208,19 @@ report.
      - ``2026-12-21-view-check.rst``
    * - 2026-12-21
      - release bars on e096c8c with the view check, SIGNOFF PASS
+     - 1,250
      - GDS and sign-off (routed, SS)
      - +44.5
      - 0
      - +13.0 (FF)
      - 209
      - 0
-     - 11,244 (placed cells)
+     - --
+     - 11,244
      - ``2026-12-21-view-check.rst``
    * - 2026-12-21
      - hold recovery trials A to V4, repair buffers 10,361 down to 6,907
+     - 1,250
      - routed, flow's timing (FF)
      - --
      - --
@@ -192,9 +228,11 @@ report.
      - --
      - --
      - --
+     - --
      - ``2026-12-21-hold-recovery.rst``
    * - 2026-12-21
      - whole sign-off on 3f0ef5b, SIGNOFF FAIL (equivalence, gate-level runs)
+     - 1,250
      - GDS and sign-off (routed, SS)
      - +80.6
      - 0
@@ -202,29 +240,68 @@ report.
      - 220
      - 0
      - --
+     - --
      - ``2026-12-21-hold-recovery.rst``
    * - 2026-12-21
-     - whole sign-off on 911cf26 with the record, SIGNOFF PASS, 7,000 repair
-       buffers
+     - whole sign-off on 911cf26 with the record, SIGNOFF PASS, 7,000 repair buffers
+     - 1,250
      - GDS and sign-off (routed, SS)
      - +46.0
      - 0
      - +13.0 (FF)
      - 216
      - 0
-     - 10,854 (placed cells)
+     - --
+     - 10,854
      - ``2026-12-21-hold-recovery.rst``
    * - 2026-12-21
-     - release run on 1d4ac16, rebuilt from synthesis, SIGNOFF PASS, same
-       figures as 911cf26
+     - release run on 1d4ac16, rebuilt from synthesis, SIGNOFF PASS, same figures as 911cf26
+     - 1,250
      - GDS and sign-off (routed, SS)
      - +46.0
      - 0
      - +13.0 (FF)
      - 216
      - 0
-     - 10,854 (placed cells)
+     - --
+     - 10,854
      - ``2026-12-21-hold-recovery.rst``
+   * - 2026-12-21
+     - layout of release 1.1 timed at the 3733 grade, no repair
+     - 1,070
+     - routed, extracted (SS)
+     - -132.2 (shift +350.5)
+     - -83,035.6
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``2026-12-21-3733-start.rst``
+   * - 2026-12-21
+     - flow pointed at 1,070 ps on 3bf233e, no RTL change, sign-off slack check
+     - 1,070
+     - GDS, sign-off slack (routed, SS)
+     - +11.4 (shift +344.9)
+     - 0
+     - +12.2 (FF)
+     - 254
+     - 0
+     - 16,782.8
+     - --
+     - ``2026-12-21-3733-start.rst``
+   * - 2026-12-21
+     - trial: AXI reset copy and no clock gates on the AXI write registers, left out
+     - 1,070
+     - routed, extracted (SS)
+     - +3.7
+     - 0
+     - --
+     - --
+     - --
+     - 16,818.7
+     - --
+     - ``2026-12-21-3733-start.rst``
 
 The area of the first row is the cell area of a synthesis without clock gating
 and is not comparable with the later rows, which give the area figure of the

@@ -88,6 +88,7 @@ puts [format "slack_profile: total negative slack %.1f ps" $tns]
 set failing 0
 array set by_unit {}
 array set by_kind {}
+array set by_port {}
 array set worst_unit {}
 array set worst_kind {}
 array set port_worst {}
@@ -117,6 +118,8 @@ foreach path $paths {
     incr by_unit($unit)
     if {![info exists worst_unit($unit)] || $slack < $worst_unit($unit)} { set worst_unit($unit) $slack }
     set kind "$start_kind -> $end_kind"
+    if {$start_kind eq "port"} { incr by_port([port_group [get_full_name $start]]) }
+    if {$end_kind eq "port"} { incr by_port([port_group [get_full_name $end]]) }
     incr by_kind($kind)
     if {![info exists worst_kind($kind)] || $slack < $worst_kind($kind)} { set worst_kind($kind) $slack }
 }
@@ -126,6 +129,9 @@ foreach unit [lsort [array names by_unit]] {
 }
 foreach kind [lsort [array names by_kind]] {
     puts [format "slack_profile: kind %-22s %6d failing, worst %7.1f ps" $kind $by_kind($kind) $worst_kind($kind)]
+}
+foreach group [lsort [array names by_port]] {
+    puts [format "slack_profile: failing through %-14s ports %6d" $group $by_port($group)]
 }
 foreach group [lsort [array names port_worst]] {
     puts [format "slack_profile: port %-22s worst %7.1f ps  %s" $group $port_worst($group) $port_path($group)]
