@@ -586,3 +586,81 @@ before the layouts that decided the release.
        message where none fits. The RVT libraries and LEF were already in
        every step.
      - sign-off slack, ECO log
+
+Review of the 3733 grade
+------------------------
+
+Release 2.0 closes the same layout with ``core_clk`` at 1,070 ps and signs it
+off at 1,250 ps as well (the specification's section on closing at the 3733
+grade).
+The review read the requirements, the changed plan, the constraints and
+configurations of both grades, both limits files and the first run record of
+the grade, and worked cases by arithmetic; nothing was run for it.
+It was held after the first measurement and the flow-only layout, and before
+the layout of the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 37 15
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - K1
+     - The port-register skew bar falls from 62.5 ps to 53.5 ps, and on the
+       1.1 layout the AXI slot and intake slot registers sat 44 to 47 ps
+       before the mean at SS. The read-data gate move shifts each gate 21 to
+       46 ps earlier without checking the bar, and no run at 1,070 ps had
+       read the skew: a register 10 ps early and moved by 46 ps would sit
+       56 ps early. The plan also said no useful skew is used, while the
+       move clocks 526 port registers early on purpose.
+     - serious
+     - The skew is read on the release layout at every corner by sign-off's
+       clock check, and the move is kept only if that passes. The plan now
+       names the read-data gates as the one early clock on port registers,
+       kept from release 1.1 for hold.
+     - sign-off clocks, record run
+   * - K2
+     - The routed block's hold padding left 10.6 ps at FF on two ends that
+       setup could not pay for, and sign-off once read 3 to 4 ps less hold
+       than the padding step, which would leave about 7 ps.
+     - minor
+     - The two ends are ``u_axi_manager.reads_outstanding[1]`` and ``[4]``,
+       with 57 ps of setup slack. Sign-off read +12.2 ps of hold at FF on
+       that layout, so the 10 ps that the chip's flat timing needs stands.
+       The record names the ends, and the bounds of the hold recovery are
+       restated at 1,070 ps.
+     - sign-off slack
+   * - K3
+     - The plan said the design closes at 1,070 ps while only the slack,
+       electrical and corner checks had run: clock insertion, skew, slew,
+       port-register skew, power and IR drop with the scaled macro power,
+       SLVT share, the hold-cell counts and the whole 3200 configuration were
+       unread. The SRAM paths rest on a typical view, and the trial's loss
+       was put down to one of its two changes.
+     - minor
+     - The plan claims setup and hold only, marks the SRAM figures as
+       estimates, leaves the other figures to the record run, and puts the
+       trial's loss down to both changes together.
+     - record run of both configurations
+   * - K4
+     - Figures tied to the period were not restated: the interface gave
+       ``core_clk`` as 800 MHz, and the DRAM answer times and the quiesce
+       time-out are counted in cycles, which are shorter at 1,070 ps. A read
+       answered in 45 ns met the 40-cycle assumption at 1.25 ns and misses it
+       at 1,070 ps.
+     - minor
+     - The interface document gives both periods, the DRAM answer times in
+       ns at each grade (42.8 and 25.7 ns at the 3733 grade) and the
+       time-out in us, and the integration notes give both grades.
+     - interface document, integration notes
+   * - K5
+     - The record rows of release 1.1 hold the 1.25 ns crossing bound and
+       +46 ps of setup, so the record check fails in both configurations on
+       the new layout until they are recorded again, and the 3733
+       configuration has no rows.
+     - minor
+     - Both configurations are recorded on one commit before the release run.
+     - record check

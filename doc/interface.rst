@@ -21,7 +21,7 @@ Clocks and resets
 ============== === ============ =================================================
 Port           Dir Description
 ============== === ============ =================================================
-``core_clk``   in  Core         clock, 800 MHz (1.25 ns), 100 MHz in scan shift
+``core_clk``   in  Core         clock, 1.070 ns or 1.25 ns by grade, 100 MHz in scan shift
 ``core_rst_n`` in  Core         reset, active low, asynchronous
 ``axi_rst_n``  in  Interconnect reset, active low, asynchronous
 ``ring_clk``   in  Register     ring clock, 100 MHz, asynchronous to ``core_clk``
@@ -231,7 +231,9 @@ request of that port, or when it needs the same cache set as a lookup whose fill
 has returned while its response queue was full.
 
 The sustained rates above assume that the DRAM answers a read within 40 cycles
-and a write (address to response) within 24 cycles.
+and a write (address to response) within 24 cycles, which is 42.8 ns and
+25.7 ns at the LPDDR4X-3733 grade (1.070 ns) and 50 ns and 30 ns at the 3200
+grade (1.25 ns).
 The block keeps up to eight writes outstanding.
 
 Commit in detail
@@ -543,8 +545,8 @@ AXI manager: the ports drop ready, no new address is sent, a valid already
 raised stays high with its payload unchanged until it is taken, a write whose
 address has been sent and whose data beat has not been presented gets a beat
 with all strobes zero, and the responses of every outstanding ID are taken.
-The rest of the core is then reset, or after 4,096 cycles if responses stop
-coming; the block then takes it that the interconnect was reset too, and a
+The rest of the core is then reset, or after 4,096 cycles (4.38 us at the 3733
+grade, 5.12 us at the 3200 grade) if responses stop coming; the block then takes it that the interconnect was reset too, and a
 response that comes later is not expected.
 The reset discards the cache, including changed segments, the queued responses,
 every request in flight, which gets no response, and the header and journal

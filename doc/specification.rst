@@ -3,8 +3,10 @@ Buckthorn-L2P specification
 
 Buckthorn-L2P (``l2p_engine``) is the logical-to-physical map engine of a
 transparent-compression SSD controller.
-It is one flat block on ASAP7 at 800 MHz, with about 50,000 instances and nine
-SRAM macros.
+It is one flat block on ASAP7 with about 50,000 instances and nine SRAM macros.
+One layout serves two speed grades of the DRAM controller: it is built and
+closed with the core clock at 1.070 ns (about 933 MHz, the LPDDR4X-3733 grade)
+and signed off at 1.25 ns (800 MHz, the LPDDR4X-3200 grade) as well.
 What the block shows at its pins and registers is in the interface document.
 This document describes how it is built, and the requirements are in the
 Buckthorn-L2P block implementation specification.
@@ -243,12 +245,13 @@ with records, and the journal pads and sends its last beat.
 Clocks, resets and modes
 ------------------------
 
-======== ========= ======== ========= ===============================================
-Clock    Port      func     shift     Notes
-======== ========= ======== ========= ===============================================
-core     core_clk  1.25 ns  10 ns     DRAM controller's half-rate clock
-ring     ring_clk  10 ns    10 ns     Asynchronous to core_clk
-======== ========= ======== ========= ===============================================
+======== ========= ================== ========= =====================================
+Clock    Port      func               shift     Notes
+======== ========= ================== ========= =====================================
+core     core_clk  1.070 ns (3733),   10 ns     DRAM controller's half-rate clock
+                   1.25 ns (3200)
+ring     ring_clk  10 ns              10 ns     Asynchronous to core_clk
+======== ========= ================== ========= =====================================
 
 Each reset is synchronized in its own domain with an asynchronous assertion and
 a synchronous release, and every other register uses a synchronous reset,
@@ -551,9 +554,9 @@ path from the port to 18 ps at FF, the 13 ps that the routed block keeps and
 
 The limits that bound these steps:
 
-- the port-register skew bar, 5% of the period (62.5 ps) around the mean
-  arrival at every corner: a moved register comes to within about 45 ps
-  before the mean at SS;
+- the port-register skew bar, 5% of the period around the mean arrival at
+  every corner (62.5 ps at 1.25 ns, 53.5 ps at 1.070 ns): a moved register
+  comes to within about 45 ps before the mean at SS;
 - the skew of 80 ps at SS over the registers and SRAM clock pins, which the
   moved registers widen from below;
 - the insertion cap of 350 ps: the move only shortens these paths;
@@ -571,7 +574,9 @@ The limits that bound these steps:
 The handshake inputs (``m_axi_awready``, ``wready``, ``arready``, ``rvalid``,
 ``bvalid``) and the write-response registers keep their clocks and get no
 cell of their own: awready's setup at SS is among the ten worst paths (+46
-ps).
+ps at 1.25 ns, +17.0 ps at 1,070 ps on the layout of the flow alone).
+At 1,070 ps the setup bounds above shrink by 180 ps, and the release layout's
+sign-off reads them again.
 Expected: most of the 1,046 AXI input hold buffers go (target: 300 at most).
 
 Hold cells and margins for repair.
@@ -629,19 +634,20 @@ Static drop must be 3% of the supply or less on each of VDD and VSS, which is
 21 mV at 0.7 V.
 The block is signed off as a single level, so the whole 3% is this block's,
 with no share left for a level above it.
-The analysis takes the cells' power from the sustained workload at 800 MHz and
-adds an estimated power to each macro:
+The analysis takes the cells' power from the sustained workload at the grade's
+core clock and adds an estimated power to each macro, which scales with the
+clock (1.25 / 1.07 at the 3733 grade):
 
-====================== ========= =========
-Macro                  Each      Total
-====================== ========= =========
-``fakeram7_64x256``    3.0 mW    12.0 mW
-``fakeram7_256x32``    1.0 mW    1.0 mW
-``fakeregfile_128x64`` 1.2 mW    2.4 mW
-``fakeram_256x64``     1.5 mW    1.5 mW
-``fakeram7_128x64``    1.2 mW    1.2 mW
-All                              18.1 mW
-====================== ========= =========
+====================== ============ ============ ============ ============
+Macro                  Each, 3200   Total, 3200  Each, 3733   Total, 3733
+====================== ============ ============ ============ ============
+``fakeram7_64x256``    3.0 mW       12.0 mW      3.51 mW      14.04 mW
+``fakeram7_256x32``    1.0 mW       1.0 mW       1.17 mW      1.17 mW
+``fakeregfile_128x64`` 1.2 mW       2.4 mW       1.41 mW      2.82 mW
+``fakeram_256x64``     1.5 mW       1.5 mW       1.76 mW      1.76 mW
+``fakeram7_128x64``    1.2 mW       1.2 mW       1.41 mW      1.41 mW
+All                                 18.1 mW                   21.2 mW
+====================== ============ ============ ============ ============
 
 The technology LEF gives M8 and M9 no resistance, so the layout tool's own drop
 analysis cannot run on this grid.
@@ -706,9 +712,11 @@ pads the routed block to 13 ps on its extracted wires (run records
 ``runs/2026-12-21-hold-repair.rst`` and ``runs/2026-12-21-hold-recovery.rst``).
 
 Crossings between the clocks, and the asynchronous reset inputs, are bounded by
-``set_max_delay -ignore_clock_latency`` of 1.25 ns with the hold check removed,
-in both modes.
-The bound stays at 1.25 ns in ``shift``, where the core period is 10 ns.
+``set_max_delay -ignore_clock_latency`` of 1,070 ps with the hold check removed,
+in both modes of both grades.
+The bound is a fixed value, one core period of the 3733 grade, and not the
+mode's core period, which is 10 ns in ``shift``.
+It meets the bound of each grade (1.07 ns and 1.25 ns).
 The crossings are the two asynchronous FIFOs of the ring node, whose Gray-coded
 pointers pass through two-flop synchronizers, and the inputs of the reset
 synchronizers.
@@ -726,20 +734,26 @@ Both count from the mean clock arrival at the registers, so a port register
 whose clock arrives away from the mean spends the difference from the budget
 inside.
 
-================================ ========= ================== ==================
-Ports                            Clock     Outside            Inside
-================================ ========= ================== ==================
-``m_axi_*``                      core_clk  680 ps             530 ps
-``commit_*``, ``lookup_*``       core_clk  500 ps             710 ps
-``relocation_*``                 core_clk  560 ps             650 ps
-``ring_in_*``, ``ring_out_*``    ring_clk  4.5 ns             5.46 ns
-``scan_*`` in ``func``           its chain half the period    585 ps (core_clk),
-                                                              4.96 ns (ring_clk)
-``scan_*`` in ``shift``          its chain 5 ns               4.96 ns
-================================ ========= ================== ==================
+The budgets outside are the same at both grades, because the neighbors' launch
+and wire delays do not shrink with the clock, so the shorter period comes off
+the budget inside.
 
-For example, an AXI output has 1,250 - 680 - 40 = 530 ps from the mean clock
-arrival to the pin.
+================================ ========= ================== ============ ============
+Ports                            Clock     Outside            Inside, 3733 Inside, 3200
+================================ ========= ================== ============ ============
+``m_axi_*``                      core_clk  680 ps             350 ps       530 ps
+``commit_*``, ``lookup_*``       core_clk  500 ps             530 ps       710 ps
+``relocation_*``                 core_clk  560 ps             470 ps       650 ps
+``ring_in_*``, ``ring_out_*``    ring_clk  4.5 ns             5.46 ns      5.46 ns
+``scan_*`` in ``func``           its chain half the period    495 ps       585 ps
+                                                              (core_clk),  (core_clk),
+                                                              4.96 ns      4.96 ns
+                                                              (ring_clk)   (ring_clk)
+``scan_*`` in ``shift``          its chain 5 ns               4.96 ns      4.96 ns
+================================ ========= ================== ============ ============
+
+For example, an AXI output has 1,070 - 680 - 40 = 350 ps from the mean clock
+arrival to the pin at the 3733 grade.
 The requirements give the scan ports no budget, so they take half the period of
 their chain's clock, a choice of this project.
 Every input is driven by ``BUFx2_ASAP7_75t_L`` and every output drives 5 fF.
@@ -753,15 +767,16 @@ W bypass and entry select share M1, from the SRAM clock to the M2 register.
 ========================================================= ============
 Item                                                      ps
 ========================================================= ============
-Period                                                    1,250
+Period (3733 grade)                                       1,070
 Setup uncertainty                                         -40
 SRAM clock to output, 218 ps with the 10% derate          -240
 Skew between the SRAM clock pin and the M2 register       -80
 5% derates on the unshared clock paths and the logic      -60
-Left for logic, wires and the M2 register's setup         830
+Left for logic, wires and the M2 register's setup         650
 ========================================================= ============
 
-The 830 ps (an estimate, as it rests on the SRAM view) hold a 2:1 select in
+The 650 ps (an estimate, as it rests on the SRAM view; 830 ps at the 3200
+grade) hold a 2:1 select in
 each channel, about 50 um of wire from each channel to the select between them,
 a second 2:1 select, the W bypass select, and the entry select.
 The 22-bit tag compare on the tag RAM output and the set's valid bit runs beside
@@ -780,6 +795,70 @@ The counter read-modify-write reads a register file in one cycle and adds,
 saturates and writes in the next.
 Its forwarding path covers the one result not yet written, so the add never
 waits for the SRAM.
+
+Closing at the 3733 grade
+-------------------------
+
+The LPDDR4X-3733 grade runs ``core_clk`` at 1.070 ns, the controller's half-rate
+clock at tCK 0.535 ns.
+The die, the pins, the nine macros, the in-flight table and every latency of
+the interface document stay as they are, and so do the budgets outside the
+ports, the uncertainty, the derates and the limits on insertion, skew, SLVT
+share and IR drop.
+The shorter period therefore comes off the logic inside the block and off the
+budget inside each port.
+Two further bars follow the clock: the crossing and reset bound of 1,070 ps in
+every mode, and the port-register skew bar of 5% of the period, 53.5 ps.
+
+The plan rests on measurements, not estimates.
+The routed layout of release 1.1 timed at 1,070 ps failed by 132 ps at SS, with
+1,834 endpoints failing (run record ``runs/2026-12-21-3733-start.rst``).
+Each group of failing paths has a fix at its cause:
+
+================================= ======== ======== ========================================================
+Group (1.1 layout at 1,070 ps)    Failing  Worst    Fix
+================================= ======== ======== ========================================================
+Register to register, and to and  1,485    -118 ps  Synthesis and repair aimed at 1,070 ps. The 1.1 netlist
+from SRAM pins (in-flight table,                    was mapped and sized for 1,250 ps: its adders and
+packer, live-byte counters, cache                   compares are the slower forms, and repair stopped once
+pipe)                                               1,250 ps was met.
+``m_axi_awready`` and             316      -132 ps  The same, since the handshake logic in front of the slot
+``m_axi_wready`` into the AXI                       registers and the write address and data clock gates is
+manager                                             three gates deep once it is mapped for the period. The
+                                                    routed block's hold cells at these inputs are taken only
+                                                    where setup at SS pays for them with 30 ps to spare.
+Request ports into the same-LBA   30       -110 ps  The same. The search is a 32-bit compare against four
+search of the intake                                registered slots and the other ports' arrivals, about
+                                                    five levels of logic when mapped for the period.
+AXI reset synchronizer to the     3        -66 ps   The same. Repair aimed at 1,070 ps gives the AND gates of
+AXI valid outputs                                   the valid outputs a short branch of the reset net.
+================================= ======== ======== ========================================================
+
+No register stage is added, on the hit path or anywhere else, and the RTL does
+not change: with the flow pointed at 1,070 ps, setup and hold are met in both
+modes at every corner on the layout's extracted wires (figures on SRAM paths
+are estimates, as the SRAM views are typical only).
+No useful skew is added.
+The one early clock on port registers is that of release 1.1: the clock gates
+of the AXI read-data registers take their clock a stage nearer the root, for
+hold at those inputs.
+The move is kept only if sign-off's clock check finds every port register
+within 53.5 ps of the mean arrival at every corner.
+The routed block's hold padding takes a cell at an end only where setup at SS
+pays for it with 30 ps to spare, so an AXI handshake input with less setup
+slack keeps the hold that the layout gives it.
+
+Two changes that the measured paths suggested were tried together and left
+out, because the layout closed without them and the pair made it worse (run
+record ``runs/2026-12-21-3733-start.rst``): a copy of the AXI reset
+synchronizer's last stage for the valid outputs, and plain multiplexers in place
+of the clock gates of the AXI write address and data registers.
+With both, the worst slack at SS fell from +12.6 ps to +3.7 ps, on the path
+from ``m_axi_wready`` through the buffer tree of the 334-bit enable.
+
+The cost of closing at 1,070 ps, against release 1.1 on the same outline, is in
+cells, repair buffers and power, and the closure notes give it by kind.
+The power at the 3733 grade is higher mostly by the clock.
 
 Sign-off
 --------
