@@ -42,11 +42,10 @@ define view_case
 	  echo "check-cases-views: the view check fails on the case $(1), as it must"; fi
 endef
 
-# The committed abstract and timing views pass at the grade they were closed at, the small block passes
-# as written, and each faulty copy of one of its views fails for its own reason. The committed views are
-# still those of release 1.1, closed at the 3200 grade; their SS view does not meet the 3733 grade's
-# period, so they are judged at 3200 until the views of the 3733 layout are committed.
-COMMITTED_VIEWS_GRADE ?= 3200
+# The committed abstract and timing views pass at the grade the layout is closed at, the small block
+# passes as written, and each faulty copy of one of its views fails for its own reason. The 3733 grade
+# has the shorter period, so its check is the stricter one.
+COMMITTED_VIEWS_GRADE ?= 3733
 check-cases: check-cases-views
 check-cases-views: GRADE = $(COMMITTED_VIEWS_GRADE)
 check-cases-views:
