@@ -89,6 +89,7 @@ set failing 0
 array set by_unit {}
 array set by_kind {}
 array set by_port {}
+array set nearest_kind {}
 array set worst_unit {}
 array set worst_kind {}
 array set port_worst {}
@@ -111,6 +112,8 @@ foreach path $paths {
             set port_path($group) "[get_full_name $start] -> [get_full_name $end]"
         }
     }
+    set kind "$start_kind -> $end_kind"
+    if {![info exists nearest_kind($kind)] || $slack < $nearest_kind($kind)} { set nearest_kind($kind) $slack }
     if {$slack >= 0} { continue }
     incr failing
     set unit [pin_unit $end]
@@ -129,6 +132,9 @@ foreach unit [lsort [array names by_unit]] {
 }
 foreach kind [lsort [array names by_kind]] {
     puts [format "slack_profile: kind %-22s %6d failing, worst %7.1f ps" $kind $by_kind($kind) $worst_kind($kind)]
+}
+foreach kind [lsort [array names nearest_kind]] {
+    puts [format "slack_profile: worst of kind %-22s %7.1f ps" $kind $nearest_kind($kind)]
 }
 foreach group [lsort [array names by_port]] {
     puts [format "slack_profile: failing through %-14s ports %6d" $group $by_port($group)]
