@@ -2,8 +2,10 @@ Buckthorn-L2P closure note
 ==========================
 
 ``l2p_engine`` is delivered as one flat hardened block on the ASAP7 kit of
-OpenROAD-flow-scripts, at 800 MHz on ``core_clk`` and 100 MHz on ``ring_clk``,
-with nine SRAM macros.
+OpenROAD-flow-scripts, with nine SRAM macros and ``ring_clk`` at 100 MHz.
+One layout serves two speed grades of the DRAM controller: it is closed with
+``core_clk`` at 1.070 ns (about 933 MHz, the LPDDR4X-3733 grade) and signed off
+at 1.25 ns (800 MHz, the LPDDR4X-3200 grade) as well.
 It was built against the memory release that withdraws ``fakeram7_256x256``:
 the macro list is the installed kit's less that shape, and neither the netlist
 nor the GDS holds it.
@@ -14,15 +16,16 @@ integration notes tell you how to connect, clock and configure the block.
 Delivery
 --------
 
-Release 1.1 recovers most of the repair buffers of release 1.0 (commit
-2755fff), with the same RTL, outline, pins and limits
-(``runs/2026-12-21-hold-recovery.rst``).
-The README's Release table names its commit and the verdict of its release
-run.
-The figures below come from the whole sign-off of commit 911cf26, run from a
-clean clone beside the locked limits, which passed (``SIGNOFF PASS``, 29
-checks) with every one of the project's own scripts, unless a row says
-otherwise.
+Release 2.0 closes the outline, pins, macros and RTL of release 1.1 at the
+3733 grade (``runs/2026-12-21-3733-start.rst`` and
+``runs/2026-12-21-3733-release.rst``).
+The README's Release table names its commit and the verdicts of its release
+run at both grades.
+The figures below come from the whole sign-off of commit 938858b in both
+configurations, run from a clean clone beside the locked limits with
+``make signoff SIGNOFF_FLAGS=--record``, which passed at both grades
+(``SIGNOFF PASS``, 29 checks each) with every one of the project's own
+scripts, unless a row says otherwise.
 
 =================== =========================================================== =========================
 View                File                                                        Source
@@ -32,8 +35,9 @@ Timing views        ``views/l2p_engine_SS.lib``, ``_TT.lib``, ``_FF.lib``       
 GDS                 ``build/l2p_engine/views/l2p_engine.gds``                   ``make views``
 Netlist             ``build/l2p_engine/views/l2p_engine.v``                     ``make views``
 Parasitics          ``build/l2p_engine/views/l2p_engine_SS.spef`` and so on     ``make views``
-Constraints         ``build/l2p_engine/views/l2p_engine_func.sdc`` and              ``make views``
-                    ``l2p_engine_shift.sdc``, both as timed
+Constraints         ``build/l2p_engine/views/l2p_engine_func.sdc`` (3733),          ``make views``
+                    ``l2p_engine_func_3200.sdc`` and ``l2p_engine_shift.sdc``,
+                    all as timed
 Kit set-up          ``scripts/kit_setup.tcl`` (``make kit-setup``)              committed
 =================== =========================================================== =========================
 
@@ -44,7 +48,9 @@ release commit with ``make views``; the layout is reproducible from the
 committed files.
 
 ``make check-views`` judges all the views of a build against each other and
-against the specification's limits (``runs/2026-12-21-view-check.rst``):
+against the specification's limits of the 3733 grade, and
+``make check-views GRADE=3200`` against those of the 3200 grade
+(``runs/2026-12-21-view-check.rst``); both passed on the release layout:
 
 - the abstract, the three timing views, the netlist, the three SPEF files and
   the GDS labels give the same 1,113 signal ports with the same directions;
@@ -71,59 +77,130 @@ Targets
 ================================ ================== ==================================== ==========
 Target                           Limit              Measured                             Source
 ================================ ================== ==================================== ==========
-Setup slack, func, SS / TT / FF  0 ps               +46.0 / +193.0 / +272.1 ps           sign-off
-Setup slack, shift, SS / TT / FF 0 ps               +530.8 / +761.4 / +885.8 ps          sign-off
-Hold slack, SS / TT / FF         0 ps               +37.1 / +23.0 / +13.0 ps, both modes sign-off
-Clock insertion, registers and   350 ps             287.9 ps at SS                       own report
+Setup slack, func at 1.070 ns,   0 ps               +11.4 / +105.3 / +150.3 ps           sign-off
+SS / TT / FF
+Setup slack, func at 1.25 ns,    0 ps               +191.4 / +285.3 / +330.3 ps          sign-off
+SS / TT / FF
+Setup slack, shift, SS / TT / FF 0 ps               +344.9 / +588.8 / +708.8 ps          sign-off
+Hold slack, SS / TT / FF         0 ps, and 10 ps at +35.9 / +21.9 / +12.2 ps, both modes sign-off
+                                 FF                 and grades
+Clock insertion, registers and   350 ps             283.1 ps at SS                       own report
 SRAMs
-Clock skew, registers and SRAMs  80 ps              68.6 ps at SS                        own report
-Clock-pin slew at TT             60 ps              33.9 ps                              sign-off
-Port-register skew               62.5 ps            39.9 ps at SS                        sign-off
-SLVT share                       25% of cells       1.6%                                 own report
-Static IR drop, VDD / VSS        3%                 1.85% / 1.82%                        sign-off
+Clock skew, registers and SRAMs  80 ps              68.1 ps at SS                        own report
+Clock-pin slew at TT             60 ps              31.3 ps                              sign-off
+Port-register skew               53.5 ps (3733),    41.6 ps                              sign-off
+                                 62.5 ps (3200)
+SLVT share                       25% of cells       2.1%                                 own report
+Static IR drop, VDD / VSS        3%                 2.16% / 2.13% at 1.070 ns,           sign-off
+                                                    1.85% / 1.82% at 1.25 ns
 Hit latency, sustained run       6 cycles           5 cycles                             testbench
 Commit rate, sustained run       2 cycles per op    1.998                                testbench
 Lookup rate, sustained run       1 cycle per op     1.000                                testbench
 Die area                         36,016 um2         36,015.8 um2 (238.626 x 150.93 um)   sign-off
 Withdrawn shape                  none               none in netlist or GDS               own check
-Power on the workload, TT        --                 53.8 mW, 43.0 mW of it in the        sign-off
-                                                    SRAMs (an estimate)
-Cells                            about 50,000       50,927 after synthesis, 58,954       sign-off
+Power on the workload, TT        --                 62.92 mW at 1.070 ns, 54.15 mW at    sign-off
+                                                    1.25 ns
+Cells                            about 50,000       51,960 after synthesis, 60,190       sign-off
                                                     placed
-Repair buffers                   --                 7,000, 1,086 of them for hold        own report
+Repair buffers                   --                 7,147, 1,067 of them for hold        own report
 ================================ ================== ==================================== ==========
 
-Every figure of the table was measured on commit 911cf26
-(``runs/2026-12-21-hold-recovery.rst``).
+Every figure of the table was measured on the layout of commit 938858b
+(``runs/2026-12-21-3733-release.rst``).
+The SRAM timing views are typical only, so every figure on an SRAM path is an
+estimate.
+
+Closing at 1,070 ps
+-------------------
+
+Timed at 1,070 ps, the routed layout of release 1.1 failed by 132.2 ps at SS,
+with 1,834 failing endpoints and -83.0 ns of total negative slack
+(``runs/2026-12-21-3733-start.rst``).
+At TT and FF it passed, by 14.6 and 96.2 ps.
+
+==================================== ======== ========= ==================================
+Failing group, 1.1 layout at SS      Failing  Worst     Release 2.0 at SS
+==================================== ======== ========= ==================================
+Register to register, to and from    1,485    -118.1 ps +54.8 ps (register to register),
+SRAM pins                                               +74.6 ps (to SRAM pins)
+``m_axi_awready`` and ``wready`` to  316      -132.2 ps +17.0 ps (awready to ``slot_send``)
+the AXI manager
+Request ports into the same-LBA      30       -110.5 ps +12.6 ps (``relocation_data`` to
+search of the intake                                    ``slot_block``)
+AXI reset synchronizer to the AXI    3        -66.2 ps  +86.7 ps worst AXI output
+valid outputs
+==================================== ======== ========= ==================================
+
+The release figures are from the project's slack profile on the extracted
+wires (``make slack-profile``); sign-off read +11.4 ps as the worst.
+
+One fix closed every group: synthesis, placement and every repair step now aim
+at 1,070 ps (commit 3bf233e).
+The 1.1 netlist had been mapped and sized for 1,250 ps, and its repair stopped
+once that was met.
+Mapped for 1,070 ps, the same RTL came to 51,969 cells and 16,782.8 um2 in
+synthesis, against 50,936 and 16,717.5 um2 at 1,250 ps, and the layout closed
+with no RTL change and no added stage.
+After the clock tree, repair left 16 endpoints failing by up to 13.4 ps, all
+from AWREADY and WREADY into the clock gates of the AXI write registers, which
+repair at global route met.
+A trial that gave the AXI valid outputs their own copy of the reset
+synchronizer's last stage and took the clock gates off the AXI write registers
+ended 8.9 ps worse, on WREADY into the 334-bit enable, and was left out.
+
+Against release 1.1 (1.25 ns), the layout holds 1,236 more placed cells,
+127.5 um2 more cell area, and 147 more repair buffers:
+
+==================== ======== ========
+Repair buffers       1.1      2.0
+==================== ======== ========
+Hold                 1,086    1,067
+Timing               4,780    4,965
+Port                 1,075    1,072
+Slew                 59       43
+All                  7,000    7,147
+Hold, scan links     22       16
+Hold, AXI inputs     297      280
+==================== ======== ========
+
+The power on the workload at TT is 62.9 mW at 1.070 ns and 54.15 mW at
+1.25 ns, against 53.83 mW for release 1.1 at 1.25 ns.
+The SRAMs take 50.2 mW of the 62.9 mW, an estimate that scales with the clock.
 
 Worst paths
 -----------
 
-The worst setup paths at SS enter at ``m_axi_awready`` and end on the AXI
-manager's slot registers, at +46.0 ps at sign-off; the next come from the
-journal's sent pointer into the packer.
-The bank select of the map cache has more than 600 ps in hand.
-The worst hold paths at FF are scan links, SRAM write-data pins and the fill
-buffer behind the earlier-clocked read-data registers, which the repair after
-routing padded to +13.0 ps; the chip's flat timing may read them up to 6 ps
-worse, which still leaves 7 ps.
-The run record ``runs/2026-12-21-hold-recovery.rst`` lists the ten worst hold
-paths and the repair buffers by kind against release 1.0.
+At 1,070 ps the worst setup paths at SS enter at the request ports and at
+``m_axi_awready``: ``relocation_data[17]`` to the intake's
+``slot_block[30]`` through the same-LBA search (+12.6 ps on the extracted
+wires, +11.4 ps at sign-off), the lookup and commit ports into the same search
+(+42.3 and +48.5 ps), and AWREADY into the AXI manager's slot state (+17.0 ps).
+The worst path between registers has +54.8 ps, and the worst into an SRAM pin
++74.6 ps.
+At 1.25 ns every path has 180 ps more.
+The worst hold path at FF runs from ``m_axi_arready`` into the AXI manager's
+outstanding-read counter (``reads_outstanding[1]``), at +12.2 ps at sign-off;
+the next are links between the AXI manager's write-data slots at about 13 ps.
+The routed-block padding left two bits of that counter at 10.6 ps on its own
+extraction, because setup at SS could not pay for a hold cell with 30 ps to
+spare.
+The chip's flat timing may read hold up to 6 ps worse, which leaves 6 ps.
 
 Clock insertion
 ---------------
 
 ``core_clk`` enters at the south-west corner and reaches the registers and
-SRAM clock pins between 219.3 and 287.9 ps at SS (derated, own report on the
+SRAM clock pins between 215.1 and 283.1 ps at SS (derated, own report on the
 extracted wires).
-The earliest are the 174 AXI read-data registers whose clock gates were moved
-one stage nearer the root; the SRAM clock pins lie between 249.8 and 269.2 ps.
+The earliest are the AXI read-data registers whose clock gates were moved one
+stage nearer the root.
 The port budgets count from the mean arrival at the registers, which
-sign-off measured at 243.4 ps at SS, 190.5 ps at TT and 162.6 ps at FF.
+sign-off measured at 240.7 ps at SS, 187.3 ps at TT and 159.2 ps at FF, the
+same at both grades; every port register lies within 41.6 ps of it.
 Balance the DRAM controller's tree against that mean, because the port
 budgets assume it.
 The timing views carry the tree as the clock pin's clock tree paths, nominal,
-from 189.8 to 263.8 ps at SS, 149.9 to 207.8 ps at TT and 128.3 to 179.0 ps
+from 185.4 to 260.3 ps at SS, 145.7 to 204.9 ps at TT and 124.4 to 176.0 ps
 at FF at a 10 ps clock slew; add your own 5% derate to them.
 
 IR drop analysis
@@ -140,18 +217,18 @@ with these assumptions:
   y = 140 um to the north edge (10.9 um) have no bump.
 - Each bump is a pad of 16 um, modelled as the points every 4 um on its
   supply's M9 straps under the pad.
-- The cells' power comes from the sustained workload at TT, 800 MHz, and each
-  SRAM adds the estimate below.
+- The cells' power comes from the sustained workload at TT at the grade's
+  clock, and each SRAM adds the estimate below, which scales with the clock.
 
-====================== ========= ==========
-Macro                  Each      Instances
-====================== ========= ==========
-``fakeram7_64x256``    3.0 mW    4
-``fakeram_256x64``     1.5 mW    1
-``fakeram7_256x32``    1.0 mW    1
-``fakeram7_128x64``    1.2 mW    1
-``fakeregfile_128x64`` 1.2 mW    2
-====================== ========= ==========
+====================== ============ ============ ==========
+Macro                  Each, 3200   Each, 3733   Instances
+====================== ============ ============ ==========
+``fakeram7_64x256``    3.0 mW       3.51 mW      4
+``fakeram_256x64``     1.5 mW       1.76 mW      1
+``fakeram7_256x32``    1.0 mW       1.17 mW      1
+``fakeram7_128x64``    1.2 mW       1.41 mW      1
+``fakeregfile_128x64`` 1.2 mW       1.41 mW      2
+====================== ============ ============ ==========
 
 The whole 3% budget was given to the block.
 If your bumps sit elsewhere or you feed the block through a grid of your own,

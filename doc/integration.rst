@@ -50,6 +50,9 @@ Ports                            Edge                    Clock     Input and out
 
 The delays are the part of the period that your side of each port may use, and
 they count from the mean clock arrival at the block's port registers.
+They are the same at both speed grades, so the block's side of each port gets
+180 ps less at the 3733 grade (350 ps on the AXI port at 1.070 ns, 530 ps at
+1.25 ns).
 The block was timed with every input driven by ``BUFx2_ASAP7_75t_L`` and every
 output loaded with 5 fF, and with a minimum delay of zero outside.
 A longer wire on your side needs a register or a repeater close to the pin.
@@ -59,14 +62,16 @@ controller's clock divider.
 Clocks
 ~~~~~~
 
-``core_clk`` is the DRAM controller's half-rate clock at 800 MHz.
+``core_clk`` is the DRAM controller's half-rate clock: 1.070 ns (about
+933 MHz) with LPDDR4X-3733 and 1.25 ns (800 MHz) with LPDDR4X-3200.
+One layout serves both, closed at 1.070 ns and signed off at both periods.
 The block's clock tree has an insertion delay of 350 ps or less, so that you
 can balance it against the DRAM controller's tree.
 On the signed-off layout the latest register or SRAM clock pin is reached
-288 ps after the pin at the slow corner, and the mean arrival at the
-registers, from which the port delays count, is 243 ps at SS, 191 ps at TT
-and 163 ps at FF (sign-off of commit 911cf26).
-The AXI read-data registers are clocked up to 40 ps before that mean at SS,
+283.1 ps after the pin at the slow corner, and the mean arrival at the
+registers, from which the port delays count, is 241 ps at SS, 187 ps at TT
+and 159 ps at FF at either grade (sign-off of commit 938858b).
+The AXI read-data registers are clocked up to 42 ps before that mean at SS,
 so that their inputs need less hold padding at a zero minimum input delay.
 ``ring_clk`` is the register ring's 100 MHz clock, asynchronous to
 ``core_clk``.
@@ -254,9 +259,10 @@ The timing views were written from the ``func`` constraints without the input
 driving cells, so that your level adds its own drivers once.
 ``make view-compare`` times each view against the routed block in the same
 corner, both with an ideal clock at the pin, zero port delays, a 10 ps input
-slew and 5 fF loads (run on the layout of commit 911cf26).
-The setup and hold checks at the inputs agree with the block within 0.6 ps at
-every corner, and carry the block's 5% derate.
+slew and 5 fF loads, at 1.070 ns and with ``GRADE=3200`` at 1.25 ns (run on
+the layout of commit 938858b).
+The setup and hold checks at the inputs agree with the block within 1.0 ps at
+every corner and at both periods, and carry the block's 5% derate.
 The delays (clock to output and the clock tree paths of ``core_clk``) are
 nominal: the block's derated figures are 5% above them for the late value and
 5% below for the early one.
@@ -264,22 +270,47 @@ Apply your own 5% cell-delay derate to the block's cell at your level, and
 none to its checks.
 
 =============================================== ============= ============= =============
-Arc, view against block                         SS            TT            FF
+Arc, view against block, 1.070 ns               SS            TT            FF
 =============================================== ============= ============= =============
-Setup slack, ``m_axi_rdata[0]``                 1242.3/1241.7 1258.7/1258.2 1267.2/1266.6
-Hold slack, ``commit_data[0]``                  -141.4/-141.4 -126.8/-126.8 -122.0/-122.0
-Clock to ``lookup_resp_data[0]``, late          531.4/558.0   380.3/399.0   298.0/312.9
-Clock to ``m_axi_wdata[0]``, late               446.7/468.9   326.4/342.7   260.3/273.3
-Clock tree path of ``core_clk``, late           263.8/277.0   207.8/218.2   179.0/187.9
+Setup slack, ``m_axi_rdata[0]``                 1082.0/1081.1 1087.4/1086.5 1089.9/1089.0
+Setup slack, ``commit_data[0]``                 836.3/836.3   922.2/922.2   967.6/967.5
+Hold slack, ``commit_data[0]``                  -144.9/-144.9 -126.5/-126.5 -121.2/-121.2
+Clock to ``lookup_resp_data[0]``, late          510.0/535.5   361.1/379.1   280.0/294.0
+Clock to ``m_axi_wdata[0]``, late               414.0/434.7   308.3/323.6   250.8/263.4
+Clock tree path of ``core_clk``, late           260.3/273.3   204.9/215.1   176.0/184.8
 =============================================== ============= ============= =============
 
+At 1.25 ns every setup slack of the table is 180.0 ps larger, in the view and
+the block alike, and the other rows are the same.
 Figures are in ps.
 The hold slacks are negative only because this comparison puts the inputs at
 the clock pin's edge with no insertion delay in front of them.
-The constraints that the views carry hold the specification's port budgets:
-680 ps on the AXI port, 500 ps on the commit and lookup ports, 560 ps on the
-relocation port and 4.5 ns on the ring, each counted from a reference register
-at the mean clock arrival, with a minimum delay of zero.
+The constraints that the views carry hold the specification's port budgets at
+the grade's period (``l2p_engine_func.sdc`` at 1.070 ns,
+``l2p_engine_func_3200.sdc`` at 1.25 ns): 680 ps on the AXI port, 500 ps on the
+commit and lookup ports, 560 ps on the relocation port and 4.5 ns on the ring,
+each counted from a reference register at the mean clock arrival, with a
+minimum delay of zero.
+``make check-views`` passed with the limits of each grade.
+
+The worst path through each port group on the signed-off layout, at SS on the
+extracted wires (``make slack-profile``).
+The port delays do not change with the period, so each path has exactly 180 ps
+more at 1.25 ns; ``make slack-profile GRADE=3200``, which lists the paths under
+200 ps, read +197.0 and +192.6 ps for the first and third rows.
+
+========================= ================================================= ========= =========
+Ports                     Worst path                                        1.070 ns  1.25 ns
+========================= ================================================= ========= =========
+AXI inputs                ``m_axi_awready`` to the AXI manager's slot state +17.0 ps  +197.0 ps
+AXI outputs               ``m_axi_wdata[74]`` from its register             +86.7 ps  +266.7 ps
+Relocation inputs         ``relocation_data[17]`` to the same-LBA search    +12.6 ps  +192.6 ps
+Lookup inputs             ``lookup_data[24]`` to the same-LBA search        +42.3 ps  +222.3 ps
+Commit inputs             ``commit_data[19]`` to the same-LBA search        +48.5 ps  +228.5 ps
+Commit outputs            ``commit_ready``                                  +147.4 ps +327.4 ps
+Relocation outputs        ``relocation_ready``                              +121.7 ps +301.7 ps
+Lookup outputs            ``lookup_ready``                                  +157.9 ps +337.9 ps
+========================= ================================================= ========= =========
 
 The block's static IR drop was analyzed with the block fed at bumps on M9 over
 its own area, VDD and VSS alternating on a 35 um grid, and it takes the whole

@@ -30,6 +30,9 @@ Total negative slack      -83,035.6 ps     0
 Failing endpoints         1,834            0
 ========================= ================ =================
 
+The same profile at the other corners gave +14.6 ps at TT and +96.2 ps at FF,
+both on ``m_axi_awready`` to ``u_axi_manager.slot_send[2]``, with no failing
+endpoint, so only SS fails.
 Shift mode passes: its worst path is a crossing bounded to 1,070 ps, which had
 +530.8 ps under the 1.25 ns bound.
 The functional mode at 1.25 ns had +46.0 ps, so the worst path loses the whole
