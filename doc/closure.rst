@@ -19,8 +19,9 @@ Delivery
 Release 2.0 closes the outline, pins, macros and RTL of release 1.1 at the
 3733 grade (``runs/2026-12-21-3733-start.rst`` and
 ``runs/2026-12-21-3733-release.rst``).
-The README's Release table names its commit and the verdicts of its release
-run at both grades.
+Its release commit is cfe8f58, whose release run passed at both grades
+(``SIGNOFF PASS``, 30 checks each, every own script passed), as the README's
+Release table records.
 The figures below come from the whole sign-off of commit 938858b in both
 configurations, run from a clean clone beside the locked limits with
 ``make signoff SIGNOFF_FLAGS=--record``, which passed at both grades

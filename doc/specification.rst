@@ -864,7 +864,9 @@ Sign-off
 --------
 
 There is one level, ``l2p_engine``, signed off with the installed ``signoff``
-command against the limits of this specification.
+command against the limits of this specification, once for each speed grade:
+the same layout and views are judged at 1.070 ns against the 3733 grade's
+limits and at 1.25 ns against the 3200 grade's, each run whole.
 The block has no hardened sub-block, so the check of flat timing across a
 hierarchy does not apply.
 Sign-off runs the testbench on RTL and netlists, coverage and mutants,
@@ -890,13 +892,14 @@ Utilization                     Measured as under Floorplan, within two points o
                                 floorplan's figure once the outline is fixed
 Floorplan                       Pin sides, macro orientation, keep-outs and halos, eight
                                 chains, and no signal above M7, on the placed design
+Hand-off views                  The views agree with each other and with each grade's limits
 =============================== ===============================================================
 
 Hit latency and the sustained rates are goals that sign-off reads from the
 testbench's figures.
-CI runs the lock, design and bench checks, the flow through global placement
-with the early sign-off on the placed design and the floorplan check, and the
-equivalence of that netlist with the RTL.
+CI runs the lock, design and bench checks at the 3733 grade, the flow through
+global placement with the early sign-off of that grade on the placed design and
+the floorplan check, and the equivalence of that netlist with the RTL.
 Until a whole run passes, every miss stands in the pending list with its
 figure.
 

@@ -12,7 +12,9 @@ A clean clone of commit 938858b beside the locked limits ran
 Its build folder was a copy of the one that had built the same inputs, so the
 flow's stages found their inputs unchanged and were not run again.
 The flow repeats: the trial of the start record, built from the same inputs in
-two folders, gave the same final DEF byte for byte.
+two folders, gave the same final DEF byte for byte, and the flow-only layout,
+built twice from synthesis in one folder, gave a final database of the same
+content both times (the views stage, which hashes it, did not run again).
 The target ran the 3733 configuration (``signoff/l2p_engine_3733.toml``, 69
 minutes), then the 3200 configuration (``signoff/l2p_engine.toml``, 56
 minutes), then the project's own scripts, and the record wrote both sets of
@@ -90,3 +92,26 @@ takes 43.07 and 50.16 mW; the static drop rose from 1.85% to 2.16% on VDD.
 The hold figures at FF are the same at both grades, as hold does not depend
 on the period, and every setup figure at 1.25 ns is the one at 1.070 ns plus
 the difference of the periods or more.
+
+Release run
+-----------
+
+The release commit cfe8f58 holds these documents and both sets of rows in
+``runs/signoff.csv``.
+A clean clone of it beside the locked limits ran
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=14 TOOL_THREADS=4``, with
+a copy of the record run's build folder, whose stages again found their inputs
+unchanged.
+
+=============================== =============================== ===============================
+Item                            3733 grade                      3200 grade
+=============================== =============================== ===============================
+Verdict                         ``SIGNOFF PASS``, 30 passed     ``SIGNOFF PASS``, 30 passed
+Record check                    18 of 18 figures within the bar 18 of 18 figures within the bar
+Time                            53 minutes                      48 minutes
+=============================== =============================== ===============================
+
+Every one of the project's own scripts passed after both runs, check-views at
+both grades included, and the whole target took 109 minutes.
+Not applicable at both grades: frozen, antenna, levels and faults.
+The figures equal those of the record run.

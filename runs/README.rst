@@ -314,6 +314,18 @@ Period is that of ``core_clk`` in the functional mode that the run timed.
      - --
      - 10,982
      - ``2026-12-21-3733-release.rst``
+   * - 2026-12-21
+     - release run on cfe8f58, SIGNOFF PASS at both grades under the release bars, same figures as 938858b
+     - 1,070 and 1,250
+     - GDS and sign-off (routed, SS)
+     - +11.4 at 1,070, +191.4 at 1,250 (shift +344.9)
+     - 0
+     - +12.2 (FF)
+     - 254
+     - 0
+     - --
+     - 10,982
+     - ``2026-12-21-3733-release.rst``
 
 The area of the first row is the cell area of a synthesis without clock gating
 and is not comparable with the later rows, which give the area figure of the
