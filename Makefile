@@ -46,7 +46,7 @@ signoff: final views
 	exit $$status
 
 # The views are checked against the limits of each grade
-OWN_CHECKS = scan-shift reset-x clock-report slvt-share check-withdrawn check-floorplan check-views check-views-3200
+OWN_CHECKS = scan-shift reset-x clock-report slvt-share check-withdrawn check-floorplan check-views check-views-3200 spare-report layout-digest
 .PHONY: check-views-3200
 check-views-3200:
 	@$(MAKE) --no-print-directory check-views GRADE=3200

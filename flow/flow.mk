@@ -94,7 +94,7 @@ $(STAMP_DIR)/$(1).inputs: FORCE $(if $(3),| $(STAMP_DIR)/$(3).done)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: $(1) inputs changed"; fi
 endef
 
-.PHONY: FORCE check-grade check-cases-grade grade-design slack-profile synth floorplan place cts route eco final macro-list check-withdrawn check-floorplan check-cases check-cases-slvt equiv timing-placed picture picture-final views views-update view-compare path-report buffer-report clock-report slvt-share
+.PHONY: FORCE spare-report check-cases-spares layout-digest layout-digest-update check-cases-digest check-grade check-cases-grade grade-design slack-profile synth floorplan place cts route eco final macro-list check-withdrawn check-floorplan check-cases check-cases-slvt equiv timing-placed picture picture-final views views-update view-compare path-report buffer-report clock-report slvt-share
 FORCE:
 
 # The 3200 grade's design description follows design.json
@@ -128,9 +128,15 @@ $(STAMP_DIR)/synth.done: $(STAMP_DIR)/synth.inputs
 	tclsh scripts/check_withdrawn_macro.tcl $(SYNTH_DIR)/$(DESIGN_TOP).v
 	touch $@
 
-# Floorplan: macros, pins, taps, power grid and the scan flop swap
+# Floorplan: macros, pins, taps, power grid and the scan flop swap, then the spare cells
+# The spares are planned on the floorplan's DEF, put in by their own script once the macros, pins, taps
+# and grid stand, and the result takes the place of the floorplan's database, so that global placement
+# starts from it. Their reach is checked here already, before any placement.
+SPARE_DIR = $(FLOW_BUILD)/spares
+SPARE_PLAN = $(SPARE_DIR)/plan.txt
+SPARE_SCRIPTS = scripts/spare_plan.py scripts/spare_common.py scripts/spare_report.py $(FLOW_MK_DIR)/spares.tcl
 FLOORPLAN_INPUTS = $(SYNTH_DIR)/$(DESIGN_TOP).v $(CONSTRAINTS) $(FLOW_SETTINGS) $(MACRO_DIR)/macros.mk \
-  $(FLOW_MK_DIR)/floorplan.tcl $(FLOW_MK_DIR)/pdn.tcl $(FLOW_MK_DIR)/scan_swap.tcl
+  $(FLOW_MK_DIR)/floorplan.tcl $(FLOW_MK_DIR)/pdn.tcl $(FLOW_MK_DIR)/scan_swap.tcl $(SPARE_SCRIPTS)
 $(eval $(call stage_inputs,floorplan,$(FLOORPLAN_INPUTS),synth,$(ORFS_WORDS)))
 floorplan: $(STAMP_DIR)/floorplan.done
 $(STAMP_DIR)/floorplan.done: $(STAMP_DIR)/floorplan.inputs
@@ -139,6 +145,18 @@ $(STAMP_DIR)/floorplan.done: $(STAMP_DIR)/floorplan.inputs
 	echo "source $(abspath constraints/$(DESIGN_TOP)_flow.sdc)" > $(ORFS_RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan
 	$(call write_stage_defs,2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn)
+	@mkdir -p $(SPARE_DIR)
+	python3 scripts/spare_plan.py $(DEF_DIR)/2_4_floorplan_pdn.def $(SPARE_PLAN) $(CHECK_LEFS) > $(SPARE_DIR)/plan.log 2>&1 \
+	  || { tail -20 $(SPARE_DIR)/plan.log; exit 1; }
+	tail -1 $(SPARE_DIR)/plan.log
+	rm -f $(ORFS_RESULTS)/2_5_floorplan_spares.odb
+	SPARE_PLAN=$(abspath $(SPARE_PLAN)) $(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_MK_DIR)/spares.tcl) RUN_LOG_NAME_STEM=2_5_spares
+	test -f $(ORFS_RESULTS)/2_5_floorplan_spares.odb
+	cp $(ORFS_RESULTS)/2_5_floorplan_spares.odb $(ORFS_RESULTS)/2_floorplan.odb
+	$(call write_stage_defs,2_5_floorplan_spares)
+	python3 scripts/spare_report.py --stage floorplan --plan $(SPARE_PLAN) --def $(DEF_DIR)/2_5_floorplan_spares.def \
+	  --lefs '$(CHECK_LEFS)' > $(SPARE_DIR)/floorplan_report.txt 2>&1; status=$$?; \
+	  grep "^spare_report:" $(SPARE_DIR)/floorplan_report.txt; exit $$status
 	touch $@
 
 # Placement through global placement, with the scan chains stitched by location
@@ -241,11 +259,11 @@ timing-placed: $(STAMP_DIR)/place.done
 	  grep -E "^(worst slack|tns)" $(REPORT_DIR)/placed_$$mode.txt | sed "s/^/timing-placed: $$mode /"; \
 	done
 
-# Picture of the placed design for the README
-picture: $(STAMP_DIR)/place.done
+# Placement picture of the final layout with the spare groups marked, for the README
+picture: $(STAMP_DIR)/final.done
 	mkdir -p doc/images
-	IMAGE_DEF=$(FLOW_BUILD)/placed.def IMAGE_PNG=$(abspath doc/images/l2p_engine_placed.png) IMAGE_MACRO_LEFS='$(MACRO_LEFS)' \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/layout_image.tcl
+	IMAGE_DEF=$(FINAL_DEF) IMAGE_PNG=$(abspath doc/images/l2p_engine_spares.png) IMAGE_MACRO_LEFS='$(MACRO_LEFS)' \
+	  FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/spare_image.tcl
 
 # Hand-off views of the routed block: GDS, netlist, abstract, and timing view and SPEF for each corner
 # Each corner is written in a session of its own, so that no view takes another corner's delays. The
@@ -376,3 +394,51 @@ check-cases-slvt:
 	    openroad -no_init -no_splash -exit scripts/slvt_share.tcl > $(BUILD_DIR)/check_cases_slvt.log 2>&1; then \
 	  echo "check-cases: the SLVT share check passed tests/cases/slvt_heavy.def"; exit 1; \
 	else echo "check-cases: the SLVT share check fails on tests/cases/slvt_heavy.def, as it must"; fi
+
+# Spare cells of the final layout: by kind and domain, area, reach, and whether each is as planned
+spare-report: $(STAMP_DIR)/final.done
+	@mkdir -p $(REPORT_DIR)
+	python3 scripts/spare_report.py --stage final --plan $(SPARE_PLAN) --def $(FINAL_DEF) --lefs '$(CHECK_LEFS)' \
+	  > $(REPORT_DIR)/spare_report.txt 2>&1; status=$$?; grep "^spare_report:" $(REPORT_DIR)/spare_report.txt; exit $$status
+
+# The spare report must fail on a layout whose bank channel between banks 0 and 1 has lost its spares
+check-cases: check-cases-spares
+check-cases-spares:
+	@mkdir -p $(BUILD_DIR)
+	@if python3 scripts/spare_report.py --stage reach --def tests/cases/spares_channel_empty.def --lefs '$(CHECK_LEFS)' \
+	    > $(BUILD_DIR)/check_cases_spares.log 2>&1; then \
+	  echo "check-cases: the spare report passed tests/cases/spares_channel_empty.def"; exit 1; \
+	elif ! grep -q "FAIL reach" $(BUILD_DIR)/check_cases_spares.log; then \
+	  cat $(BUILD_DIR)/check_cases_spares.log; echo "check-cases: the spare report failed tests/cases/spares_channel_empty.def, but not on reach"; exit 1; \
+	else grep "FAIL reach" $(BUILD_DIR)/check_cases_spares.log | head -3 | sed 's/^spare_report: /check-cases: channel empty: /'; \
+	  echo "check-cases: the spare report fails on tests/cases/spares_channel_empty.def, as it must"; fi
+
+# Digests of the final DEF: components (fill and taps included), signal wires and the power grid
+# The next metal-only change starts from the database that make rebuilds, so two builds of one commit
+# must give the same digests. When views/layout_digest.txt is committed, the build is held to it.
+LAYOUT_DIGEST_COMMITTED = views/layout_digest.txt
+layout-digest: $(STAMP_DIR)/final.done
+	@mkdir -p $(REPORT_DIR)
+	@python3 scripts/layout_digest.py $(FINAL_DEF) > $(REPORT_DIR)/layout_digest.txt; status=$$?; \
+	  cat $(REPORT_DIR)/layout_digest.txt; exit $$status
+	@if [ -f $(LAYOUT_DIGEST_COMMITTED) ]; then \
+	  grep '^layout_digest:' $(LAYOUT_DIGEST_COMMITTED) > $(REPORT_DIR)/layout_digest_committed.txt; \
+	  if diff $(REPORT_DIR)/layout_digest_committed.txt $(REPORT_DIR)/layout_digest.txt; then \
+	    echo "layout-digest: equal to $(LAYOUT_DIGEST_COMMITTED)"; \
+	  else echo "layout-digest: FAIL the build differs from $(LAYOUT_DIGEST_COMMITTED)"; exit 1; fi; \
+	else echo "layout-digest: no $(LAYOUT_DIGEST_COMMITTED) to compare with"; fi
+
+# Copy the digests to views/ for a commit
+layout-digest-update: $(STAMP_DIR)/final.done
+	@{ echo "# Digests of the final DEF, generated by make layout-digest-update (scripts/layout_digest.py)"; \
+	  python3 scripts/layout_digest.py $(FINAL_DEF); } > $(LAYOUT_DIGEST_COMMITTED).new
+	mv $(LAYOUT_DIGEST_COMMITTED).new $(LAYOUT_DIGEST_COMMITTED)
+	@cat $(LAYOUT_DIGEST_COMMITTED)
+
+# The digest must fail on a DEF whose nets are not routed
+check-cases: check-cases-digest
+check-cases-digest:
+	@if python3 scripts/layout_digest.py tests/cases/digest_unrouted.def > $(BUILD_DIR)/check_cases_digest.log 2>&1; then \
+	  echo "check-cases: the layout digest passed tests/cases/digest_unrouted.def"; exit 1; \
+	else grep FAIL $(BUILD_DIR)/check_cases_digest.log | sed 's/^layout_digest: /check-cases: unrouted: /'; \
+	  echo "check-cases: the layout digest fails on tests/cases/digest_unrouted.def, as it must"; fi

@@ -6,6 +6,7 @@ set settings_file $::env(CHECK_SETTINGS)
 set failures 0
 
 # Targets
+# Utilization: the specification's one bar, within five points of the 53% that sizes the outline
 set utilization_target 0.53
 set utilization_tolerance 0.05
 set aspect_target 1.6
@@ -69,6 +70,7 @@ report [expr {abs($aspect - $aspect_target) <= $aspect_tolerance}] "core aspect 
 # Utilization: standard cells but taps, fill and decap, plus macros, over the core
 set cell_area 0.0
 set macro_area 0.0
+set spare_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -78,11 +80,13 @@ foreach inst [$block getInsts] {
         lappend macros $inst
     } elseif {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
         set cell_area [expr {$cell_area + $area}]
+        if {[string match spare_* [$inst getName]]} { set spare_area [expr {$spare_area + $area}] }
     }
 }
 set utilization [expr {($cell_area + $macro_area) / ($core_w * $core_h)}]
 report [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
-    "utilization [format %.1f [expr {100 * $utilization}]]% (cells [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2, target [expr {100 * $utilization_target}]%)"
+    "utilization [format %.1f [expr {100 * $utilization}]]% (cells [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2, target [expr {100 * $utilization_target}]% within [expr {round(100 * $utilization_tolerance)}] points)"
+puts "check_floorplan: of which spare cells [format %.1f $spare_area] um2, [format %.2f [expr {100 * $spare_area / ($core_w * $core_h)}]] points"
 
 # Macros: orientation N or FN, inside the core, flush with an edge or with enough rows beside them
 proc box_um {inst} {
