@@ -664,3 +664,159 @@ the layout of the release.
      - minor
      - Both configurations are recorded on one commit before the release run.
      - record check
+
+Review of the spare cells
+-------------------------
+
+Release 2.1 adds spare cells to the base layers (the specification's section on
+spare cells).
+The plan was reviewed before the flow changed.
+The review read the requirements, the plan, the released specification, the
+closure notes and flow scripts, and the sign-off command's help on the logic,
+layout and project checks, and worked cases by arithmetic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 37 15
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - With dont-touch on every spare, the scan stitch, the clock tree
+       builder, the restitch and the routed block's hold stage all stop when
+       they connect a spare flop's ``SI`` or ``CLK``. Without it, the
+       timing-driven global placement removes each group's buffer, and the
+       hold stage buffers spare pins.
+     - serious
+     - The combinational spares, the tie cells and the tie nets are fixed and
+       dont-touch. The spare flops are fixed only and wired like any scan
+       flop. The spare report checks at the end that each spare keeps its
+       cell, place, held inputs and open outputs.
+     - ``make spare-report``, scan restitch log
+   * - R2
+     - Every spare flop is on ``core_clk``. A fix in the ring node's framing
+       or valid bits would need a core flop sampling ring logic, an
+       unsynchronized crossing that the crossings check fails and that metal
+       cannot make safe.
+     - serious
+     - Two groups beside the ring node have their flops on the ``ring_clk``
+       tree and in chain 7.
+     - ``make spare-report`` (clock traced to ``ring_clk``), chain 7 length
+   * - R3
+     - The group's only delay cell, one ``BUFx4``, gives about 17 ps at FF.
+       A fix that feeds a spare flop from another clock leaf needs about
+       40 ps there, and no cell can be added in metal.
+     - serious
+     - Two ``HB4xp67`` hold cells, the hold repair's kind, in each group.
+     - mix table, ``make spare-report``
+   * - R4
+     - The next release's frozen check compares against the database that
+       ``make`` rebuilds from the 2.1 commit. The record bar (2%, 21.4 ps of
+       slack) passes a different placement, so a fix could be made against a
+       base that was never released.
+     - serious
+     - Digests of the final DEF's components, signal wires and grid are part
+       of ``make signoff``. The record and release builds must give equal
+       digests, and the README gives 2.1's.
+     - ``make layout-digest``, release record
+   * - R5
+     - Each bank channel has 17.7 um of rows and is 46.8 um tall, and a group
+       outside reaches only about 11 um of its width within 30 um.
+     - minor
+     - A group at the middle of each channel, planned first.
+     - ``tests/cases/spares_channel_empty.def``
+   * - R6
+     - On a square grid, taking out an interior group leaves the worst
+       distance at the pitch, so that bad input would not show a fault.
+     - minor
+     - The spare report's bad input takes out a channel's group; the reach
+       there is about 42 um.
+     - ``make check-cases``
+   * - R7
+     - The specification gave two points of utilization and the floorplan
+       check five, and release 2.0 read 56.2% after routing.
+     - minor
+     - One bar, within five points of 53%, in both, with the spares' share
+       reported by the floorplan check.
+     - ``make check-floorplan``
+
+The plan as written into the specification was reviewed again before the flow
+ran with it, against the requirements and the floorplan and scan sections, with
+the kit's cell views and worked cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 37 15
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - Q1
+     - Groups are added until a group's point is within 29 um of every site,
+       while a group spans up to 6 um, so a kind at its far end could be 32
+       to 35 um away.
+     - serious
+     - No fault in the plan as built: the plan and the report both measure
+       each kind to the centre of each of its cells, and the worst reach of
+       any kind is 28.9 um. The text now says so.
+     - ``make spare-report``
+   * - Q2
+     - Ring flops stand only beside the ring node, so a per-kind bar over
+       every site fails for them, and pooled with the core flops it passes a
+       site whose only flop is on ``ring_clk``.
+     - minor
+     - The flop kind is judged over the core flops only; the ring spares are
+       reported by their distance from the ring node's own flops.
+     - ``make spare-report``
+   * - Q3
+     - One ``HB4xp67`` gives 37.8 ps rising and 45.2 ps falling at FF, so an
+       end that needs 40 ps can take both of a group's two hold cells, and a
+       two-bit state fed from another leaf needs four.
+     - minor
+     - Four hold cells in each group.
+     - mix table
+   * - Q4
+     - The plan names a comparator, but one group holds one XOR2, and an
+       8-bit compare needs eight spread over groups up to about 60 um apart.
+     - minor
+     - The specification states what one group serves and that a wider
+       function spans groups and must be timed so.
+     - specification
+   * - Q5
+     - The utilization bar is set at five points inside a change that keeps
+       every limit, and 2.0's cell area gives 55.8% against the 56.2% stated.
+     - minor
+     - No locked limit holds utilization: the requirements fix the starting
+       utilization at 53%, which the outline meets. The two points were the
+       specification's own text, which release 2.0 did not meet either (55.1%
+       placed, 56.2% routed), while the floorplan check held five. 56.2% is
+       sign-off's figure, whose area count differs from the floorplan
+       check's.
+     - ``make check-floorplan``, sign-off placement
+   * - Q6
+     - The floorplan section still gave the first estimate's 69, 24 and 27 um
+       for the south part, the gap before the tag RAM and the rows under the
+       bank row.
+     - minor
+     - Restated from the fixed outline: 84.2, 49.0 and about 40 um.
+     - specification
+   * - Q7
+     - A later metal-only change must take dont-touch off what it reconnects,
+       keep a spare first stage of a synchronizer off a chain's end, pair a
+       spare flop with its new register in equivalence and show that the base
+       layers did not change; the plan said none of this.
+     - minor
+     - The specification's section on using the spares gives each.
+     - specification
+   * - Q8
+     - One ``TIELOx1`` holds every input of its group on a dont-touch net, so a
+       fanout limit below that count could not be repaired.
+     - minor
+     - The kit's tie cell has no fanout or capacitance limit on its output,
+       and sign-off's electrical check judges the final layout.
+     - sign-off electrical

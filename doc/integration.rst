@@ -252,6 +252,28 @@ Kit set-up          ``scripts/kit_setup.tcl``, which builds the macro list from
                     your level too, so that both levels see the same macros
 =================== ==============================================================
 
+Spare cells
+~~~~~~~~~~~
+
+From release 2.1 the block carries spare cells in its base layers, so that a
+logic fix found after the base layers are made needs new metal and via masks
+only.
+There are 40 groups of 18 cells: two scan flops, NAND2, NOR2 and inverter pairs,
+an AOI22, an OAI22, an XOR2, an AO22 as the 2:1 select, a ``BUFx4f``, four hold
+cells and a tie cell.
+Every site of the block's rows is within 30 um of a spare of each kind, each
+bank channel has a group at its middle, and two groups beside the ring node on
+the west edge have their flops on ``ring_clk``.
+All spares are named ``spare_*``, their inputs are tied low and their outputs
+are open.
+The spare flops are scan flops on their domain's clock tree and in the chains,
+so they count in the chain lengths and clock sinks that the views and the scan
+notes give.
+The specification's section on spare cells gives the mix, the places and how a
+change uses them.
+At your level, keep ``spare_*`` out of any netlist clean-up that removes
+unloaded cells, and leave the block's metal as the abstract shows it.
+
 Timing views
 ~~~~~~~~~~~~
 

@@ -350,14 +350,16 @@ At 1.6:1 and on the grid that is 234.306 x 146.61 um (4,339 sites by 543
 rows), and the die is 238.626 x 150.93 um, 36,016 um2.
 This is the fixed outline.
 
-From north to south the core holds a band of about 15 um for the AXI register
-slices, the row of map banks (46.80 um), and about 69 um for the rest.
+From north to south the core holds a band of 15.6 um for the AXI register
+slices, the row of map banks (46.80 um), and 84.2 um for the rest.
 The bank row takes 4 x 33.25 + 2 x 22 = 177 um with its two channels of 22 um.
 Each channel keeps 22 - 2 x 2.16 = 17.7 um of rows between the halos.
-With the tag RAM (8.36 um) at the east edge, about 24 um remain between bank 3
-and the tag RAM, more than the 14 um of rows and two halos that they need.
-In the south part the tallest macro (42 um) leaves about 27 um of rows under
-the bank row.
+With the tag RAM (8.36 um) at the east edge, 49.0 um remain between bank 3 and
+the tag RAM, more than the 14 um of rows and two halos that they need.
+In the south part the tallest macro (the header RAM, 42 um) leaves about 40 um
+of rows under the bank row.
+These figures are those of the fixed outline; the first estimate gave 69, 24
+and 27 um.
 
 Macros
 ~~~~~~
@@ -691,6 +693,185 @@ is not yet synchronized and ``scan_out`` would carry it out of the block.
 The reset synchronizers are not scanned.
 In the functional mode ``scan_en`` is held low.
 
+Spare cells
+-----------
+
+The block carries spare cells in its base layers, so that a logic fix found
+after the base layers are made (a status bit, an enable, a comparator, a wrong
+next state, a path short of margin) changes only the metal and via layers.
+Spares are planned, placed and checked by the flow; a later metal-only change
+connects them by a scripted ECO on the final database that ``make`` rebuilds
+from the release commit.
+
+Mix
+~~~
+
+Every group holds the same eighteen cells.
+The mix follows what a small fix of this design needs and the cells that the
+final netlist of release 2.0 uses most.
+
+========= ============================ ===== =====================================================
+Kind      Cell                         Count Why
+========= ============================ ===== =====================================================
+``sdfh``  ``SDFHx1_ASAP7_75t_R``       2     The design's scan flip-flop and threshold (16,655 of
+                                             the 2.0 layout's flip-flops): a state bit, a delayed
+                                             enable or a corrected next-state register. Two give a
+                                             two-bit state or a registered pair in one group.
+``nand2`` ``NAND2x1_ASAP7_75t_L``      2     Any function of two inputs; with the NOR2s an AND-OR
+                                             or a gated enable.
+``nor2``  ``NOR2x1_ASAP7_75t_L``       2     As the NAND2s, with the other polarity.
+``inv``   ``INVx2_ASAP7_75t_L``        2     Polarity fixes, and the complement of the select for
+                                             the 2:1 select.
+``aoi22`` ``AOI22x1_ASAP7_75t_L``      1     A two-term sum of products in one cell: a qualifier
+                                             on a status bit, an override of a next state.
+``oai22`` ``OAI22x1_ASAP7_75t_L``      1     The product of sums, for the other polarity.
+``xor2``  ``XOR2x2_ASAP7_75t_L``       1     A comparator or parity bit; with an inverter an XNOR.
+``ao22``  ``AO22x1_ASAP7_75t_L``       1     The 2:1 select: the kit has no multiplexer, and AO22
+                                             with one inverter on the select makes one.
+``buf``   ``BUFx4f_ASAP7_75t_L``       1     Drive 4 for a setup fix on a long or loaded net, or to
+                                             carry a fix's output across a group's reach.
+``hold``  ``HB4xp67_ASAP7_75t_R``      4     The hold repair's kind. A fix that feeds a spare flop
+                                             from another clock leaf needs about 40 ps at FF, and
+                                             no cell can be added in metal. One cell gives 38 ps
+                                             rising and 45 ps falling at FF, so an end takes one or
+                                             two, and four cover the two ends of a two-bit state.
+``tie``   ``TIELOx1_ASAP7_75t_L``      1     Holds every input of the group low.
+========= ============================ ===== =====================================================
+
+The logic spares are LVT, the faster of the two thresholds that synthesis maps
+to, since a threshold cannot be changed in metal and a fix on a path short of
+margin needs the speed; the flops and the hold cells are RVT, as the design's
+flops and the hold repair's cells are.
+
+Placement
+~~~~~~~~~
+
+A script plans the groups on the floorplan's DEF, once the macros, pins, taps,
+power grid and scan swap stand, and a layout stage of its own puts them in
+before global placement.
+Every site of the core's rows must lie within 30 um (Manhattan) of a spare of
+each kind, measured to the centre of each cell of that kind.
+The rows are cut around the macros and their halos, so those sites are left
+out.
+Only the core domain's flops count for the flop kind, and the tie cell, which is
+not a spare, is not judged.
+The groups are planned in this order:
+
+#. one in each of the two bank channels, at its middle (a channel has 17.7 um
+   of rows and is 46.8 um tall, and groups outside it do not reach its middle
+   within 30 um);
+#. two ring-domain groups beside the ring node, 20 um in from the west edge at
+   one and two thirds of the ring pins' span;
+#. a diamond lattice of 28 um, which leaves every open site within 28 um of a
+   lattice point, without the points in a channel or within half a step of a
+   channel's group; a point on a macro goes to the nearest room;
+#. a group at the worst spot, as long as any kind's reach, measured to its
+   cells, exceeds 29 um, which leaves 1 um of the bar for the distance from a
+   cell's centre to its pins.
+
+Each group takes two neighbouring rows, with a site between cells and taps
+skipped, and spans at most 6 um.
+On this floorplan the plan gives 38 core groups and 2 ring groups, 720 cells,
+and the worst reach of any kind is 28.9 um.
+Of lattice steps of 24, 26 and 28 um, each tried from 16 starting points, this
+one needed the fewest groups (38 against up to 45).
+
+A group is sized for a fix of a few gates: an added status bit with its reset
+(a flop, an AOI22, two inverters and a NOR2), an extra enable term, a 2:1
+select, a changed compare bit, a buffered long net, or a hold fix.
+A wider new function, such as an 8-bit compare with eight XOR2s, takes the
+cells of several groups, up to about 60 um apart, and must be timed as such.
+
+Protection and connections
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every spare is placed fixed.
+The combinational spares, the tie cells and the tie nets are also dont-touch,
+so that the timing-driven global placement, repair and the routed block's hold
+stage neither remove, resize, move nor buffer them.
+The spare flip-flops are fixed only: the scan stitch, the clock tree builder,
+the restitch and the hold stage connect their ``CLK`` and ``SI`` like any scan
+flip-flop's, and a dont-touch flop stops those stages.
+
+Every spare input is held by its group's tie cell, and every output is open.
+A spare flop has ``D`` tied, ``SE`` on ``scan_en``, and ``CLK`` on its domain's
+clock net from the start, so that the tree builder makes it a sink and a later
+change never adds a sink to a tree.
+The stitch puts the spare flops in the chains like any scan flop, ``SI`` and
+``QN`` in the chain, so that a fix that uses one keeps the chains whole; chains
+0 to 6 stay balanced within one flop.
+
+The two ring-domain groups have their flops on the ``ring_clk`` tree and in
+chain 7.
+A fix in the ring node's framing or valid bits would otherwise need a core flop
+sampling ring logic, an unsynchronized crossing that no metal change can make
+safe.
+Their combinational cells serve either domain.
+The 30 um bar does not apply to them: the spare report gives their distance
+from the ring node's own flops instead.
+
+Every spare is named ``spare_<group>_<kind>[_<n>]``, where a core group is
+``gNN`` and a ring group ``rN`` (``spare_g07_nand2_1``, ``spare_r0_sdfh_0``), and
+each tie net ``spare_<group>_tie_lo``, so that reports, the equivalence and
+structure checks and a later ECO find them by their prefix.
+
+Checks
+~~~~~~
+
+``make spare-report`` gives the spares by kind and domain, their area, and the
+reach of each kind, and fails when a reach passes 30 um or when a spare has
+changed: its cell, place, orientation or fixed status against the plan, an input
+not on its group's tie net (or, for a flop, ``SE`` not from ``scan_en`` through
+buffers, ``CLK`` not from its domain's clock port through the tree without a
+gate), an output that drives anything but a flop's chain link, or a cell outside
+the plan with the prefix.
+The floorplan stage runs the same check on its own DEF, so a plan that misses
+the reach stops the flow before placement.
+The report is seen to fail on ``tests/cases/spares_channel_empty.def``, the
+floorplan's rows, macros and spares without the group of the channel between
+banks 0 and 1: the reach there is about 42 um.
+
+An extra register with no partner in the RTL is accepted by equivalence only
+where no compared output depends on it.
+A spare flop feeds only its chain link, and ``scan_out`` is not compared in the
+functional mode, so equivalence was run on a placed netlist with the spares in
+before the first whole build, and it passed.
+
+Using the spares
+~~~~~~~~~~~~~~~~
+
+A metal-only change starts from the final database that ``make`` rebuilds from
+the release commit, and its digests must equal those that the README gives for
+the release.
+The change takes dont-touch off the spares and tie-net pins that it reconnects,
+and leaves every other spare, its tie net and the base layers as they are.
+Sign-off's frozen check against the release's final layout, with the base
+layers kept, shows that no cell was added, removed or moved.
+A spare flop that takes a new register's role keeps its name, since the frozen
+check compares cells by name and sign-off's equivalence handles renamed
+registers.
+A spare flop used as the first stage of a synchronizer must not end its chain,
+and the floorplan check's chain rule is run on the changed netlist.
+
+Cost and utilization
+~~~~~~~~~~~~~~~~~~~~
+
+The spares take 85.7 um2, 0.78% of release 2.0's cell area (10,981.8 um2;
+the bar is 2%), and 0.25 points of utilization.
+They add 76 sinks to the ``core_clk`` tree and 4 to the ``ring_clk`` tree,
+about 11 flops to each of chains 0 to 6 and 4 to chain 7.
+Their inputs are held, so they take leakage and, for the flops, clock pin power
+only.
+
+Utilization has one bar: within five points of the 53% that sizes the outline,
+measured as under Floorplan by the floorplan check on the placed design, and
+reported after routing against the same bar.
+The outline was sized at 53.0%; repair buffers, the clock tree and the spares
+add to it after placement.
+An earlier text of this specification gave two points, while the floorplan
+check held five; release 2.0 read 55.1% placed and 56.2% after routing, inside
+five points and outside two.
+
 Timing budgets
 --------------
 
@@ -888,8 +1069,13 @@ Four-state reset                In a short four-state simulation from unknown st
 Insertion delay and skew        Within the caps under Clock tree
 SLVT share                      SLVT cells are at most 25% of the cells
 Withdrawn shape                 No ``fakeram7_256x256`` in the netlist or the GDS
-Utilization                     Measured as under Floorplan, within two points of the
-                                floorplan's figure once the outline is fixed
+Utilization                     Measured as under Floorplan on the placed design, within
+                                five points of the 53% that sizes the outline
+Spare cells                     Every kind within 30 um of every core row site, each spare as
+                                planned (cell, place, held inputs, open outputs), area at most
+                                2% of release 2.0's cell area
+Layout digest                   Digests of the final DEF's components, wires and grid, equal
+                                to the committed ones where those are committed
 Floorplan                       Pin sides, macro orientation, keep-outs and halos, eight
                                 chains, and no signal above M7, on the placed design
 Hand-off views                  The views agree with each other and with each grade's limits
