@@ -326,6 +326,42 @@ Period is that of ``core_clk`` in the functional mode that the run timed.
      - --
      - 10,982
      - ``2026-12-21-3733-release.rst``
+   * - 2026-12-21
+     - release 2.0 rebuilt on cfe8f58 from an empty build folder, SIGNOFF PASS at both grades under the release bars, final DEF equal byte for byte to the released one
+     - 1,070 and 1,250
+     - GDS and sign-off (routed, SS)
+     - +11.4 at 1,070, +191.4 at 1,250 (shift +344.9)
+     - 0
+     - +12.2 (FF)
+     - 254
+     - 0
+     - 16,782.8
+     - 10,982
+     - ``2026-12-21-2.0-rebuild.rst``
+   * - 2026-12-21
+     - spare cells, first layout, two hold cells a group
+     - 1,070
+     - routed, flow's timing after the hold stage (SS)
+     - +15.0
+     - --
+     - +13.0 (FF)
+     - --
+     - --
+     - 16,782.8
+     - --
+     - ``2026-12-21-spares-trial.rst``
+   * - 2026-12-21
+     - spare cells, second layout, four hold cells a group, sign-off timing and logic checks only
+     - 1,070
+     - routed, sign-off timing (SS)
+     - +31.4 (shift +295.4)
+     - 0
+     - +13.0 (FF)
+     - 328
+     - 0
+     - 16,782.8
+     - --
+     - ``2026-12-21-spares-trial.rst``
 
 The area of the first row is the cell area of a synthesis without clock gating
 and is not comparable with the later rows, which give the area figure of the
