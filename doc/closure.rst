@@ -16,17 +16,19 @@ integration notes tell you how to connect, clock and configure the block.
 Delivery
 --------
 
-Release 2.0 closes the outline, pins, macros and RTL of release 1.1 at the
-3733 grade (``runs/2026-12-21-3733-start.rst`` and
-``runs/2026-12-21-3733-release.rst``).
-Its release commit is cfe8f58, whose release run passed at both grades
-(``SIGNOFF PASS``, 30 checks each, every own script passed), as the README's
-Release table records.
-The figures below come from the whole sign-off of commit 938858b in both
-configurations, run from a clean clone beside the locked limits with
-``make signoff SIGNOFF_FLAGS=--record``, which passed at both grades
-(``SIGNOFF PASS``, 29 checks each) with every one of the project's own
-scripts, unless a row says otherwise.
+Release 2.1 is release 2.0 with spare cells in its base layers: 40 groups, 720
+cells, placed before global placement so that a later logic fix needs only
+new metal and via masks (see Spare cells below).
+Function, RTL, outline, pins, macros, constraints and both locked limits files
+are those of release 2.0 (cfe8f58), whose closure at the 3733 grade is
+described under Closing at 1,070 ps.
+The figures below come from the whole sign-off of commit d64cb92 in both
+configurations, run from a clean clone beside the locked limits whose build
+folder started empty, with ``make signoff SIGNOFF_FLAGS=--record``, which
+passed at both grades (``SIGNOFF PASS``, 29 checks each) with every one of the
+project's own scripts (``runs/2026-12-21-spares-record.rst``), unless a row says
+otherwise.
+The README's Release table gives the release commit and its run.
 
 =================== =========================================================== =========================
 View                File                                                        Source
@@ -75,39 +77,39 @@ the final GDS, which the sign-off's DRC and LVS read.
 Targets
 -------
 
-================================ ================== ==================================== ==========
-Target                           Limit              Measured                             Source
-================================ ================== ==================================== ==========
-Setup slack, func at 1.070 ns,   0 ps               +11.4 / +105.3 / +150.3 ps           sign-off
-SS / TT / FF
-Setup slack, func at 1.25 ns,    0 ps               +191.4 / +285.3 / +330.3 ps          sign-off
-SS / TT / FF
-Setup slack, shift, SS / TT / FF 0 ps               +344.9 / +588.8 / +708.8 ps          sign-off
-Hold slack, SS / TT / FF         0 ps, and 10 ps at +35.9 / +21.9 / +12.2 ps, both modes sign-off
-                                 FF                 and grades
-Clock insertion, registers and   350 ps             283.1 ps at SS                       own report
-SRAMs
-Clock skew, registers and SRAMs  80 ps              68.1 ps at SS                        own report
-Clock-pin slew at TT             60 ps              31.3 ps                              sign-off
-Port-register skew               53.5 ps (3733),    41.6 ps                              sign-off
-                                 62.5 ps (3200)
-SLVT share                       25% of cells       2.1%                                 own report
-Static IR drop, VDD / VSS        3%                 2.16% / 2.13% at 1.070 ns,           sign-off
-                                                    1.85% / 1.82% at 1.25 ns
-Hit latency, sustained run       6 cycles           5 cycles                             testbench
-Commit rate, sustained run       2 cycles per op    1.998                                testbench
-Lookup rate, sustained run       1 cycle per op     1.000                                testbench
-Die area                         36,016 um2         36,015.8 um2 (238.626 x 150.93 um)   sign-off
-Withdrawn shape                  none               none in netlist or GDS               own check
-Power on the workload, TT        --                 62.92 mW at 1.070 ns, 54.15 mW at    sign-off
-                                                    1.25 ns
-Cells                            about 50,000       51,960 after synthesis, 60,190       sign-off
-                                                    placed
-Repair buffers                   --                 7,147, 1,067 of them for hold        own report
-================================ ================== ==================================== ==========
+============================= ================== =========================================== ==========
+Target                        Limit              Measured                                    Source
+============================= ================== =========================================== ==========
+Setup, func at 1.070 ns       0 ps               +31.4 / +115.7 / +161.9 ps at SS / TT / FF  sign-off
+Setup, func at 1.25 ns        0 ps               +211.4 / +295.7 / +341.9 ps at SS / TT / FF sign-off
+Setup, shift                  0 ps               +295.4 / +537.2 / +672.7 ps at SS / TT / FF sign-off
+Hold, both modes, both grades 0 ps, and 10 ps at +35.1 / +20.7 / +13.0 ps at SS / TT / FF    sign-off
+                              FF
+Clock insertion               350 ps             286.5 ps at SS, registers and SRAMs         own report
+Clock skew                    80 ps              64.9 ps at SS, registers and SRAMs          own report
+Clock-pin slew at TT          60 ps              30.7 ps                                     sign-off
+Port-register skew            53.5 ps (3733),    34.3 ps at SS                               sign-off
+                              62.5 ps (3200)
+SLVT share                    25% of cells       1.9%                                        own report
+Static IR drop, VDD / VSS     3%                 2.16% / 2.13% at 1.070 ns,                  sign-off
+                                                 1.86% / 1.83% at 1.25 ns
+Spare reach, every kind       30 um              28.9 um at worst (core domain)              own report
+Spare cell area               2% of 2.0's        93.9 um2, 0.86%                             own report
+                              10,981.8 um2
+Hit latency, sustained run    6 cycles           5 cycles                                    testbench
+Commit rate, sustained run    2 cycles per op    1.998                                       testbench
+Lookup rate, sustained run    1 cycle per op     1.000                                       testbench
+Die area                      36,016 um2         36,015.8 um2 (238.626 x 150.93 um)          sign-off
+Withdrawn shape               none               none in netlist or GDS                      own check
+Power on the workload, TT     --                 63.16 mW at 1.070 ns,                       sign-off
+                                                 54.35 mW at 1.25 ns
+Cells                         about 50,000       51,960 after synthesis, 61,042              sign-off
+                                                 placed, 720 of them spares
+Repair buffers                --                 7,238, 1,158 of them for hold               own report
+============================= ================== =========================================== ==========
 
-Every figure of the table was measured on the layout of commit 938858b
-(``runs/2026-12-21-3733-release.rst``).
+Every figure of the table was measured on the layout of commit d64cb92
+(``runs/2026-12-21-spares-record.rst``).
 The SRAM timing views are typical only, so every figure on an SRAM path is an
 estimate.
 
@@ -168,41 +170,87 @@ The power on the workload at TT is 62.9 mW at 1.070 ns and 54.15 mW at
 1.25 ns, against 53.83 mW for release 1.1 at 1.25 ns.
 The SRAMs take 50.2 mW of the 62.9 mW, an estimate that scales with the clock.
 
+Spare cells
+-----------
+
+Release 2.1 carries 40 groups of spare cells in its base layers, 38 on
+``core_clk`` and 2 beside the ring node on ``ring_clk``, 720 cells in all, so
+that a later logic fix needs only new metal and via masks.
+The specification's section on spare cells gives the mix, the plan and how a
+change uses them; ``doc/images/l2p_engine_spares.png`` marks the groups on the
+final placement.
+
+========= ============================ ===== ===== ==========
+Kind      Cell                         Core  Ring  Area (um2)
+========= ============================ ===== ===== ==========
+``sdfh``  ``SDFHx1_ASAP7_75t_R``       76    4     29.16
+``nand2`` ``NAND2x1_ASAP7_75t_L``      76    4     7.00
+``nor2``  ``NOR2x1_ASAP7_75t_L``       76    4     7.00
+``inv``   ``INVx2_ASAP7_75t_L``        76    4     4.66
+``aoi22`` ``AOI22x1_ASAP7_75t_L``      38    2     5.83
+``oai22`` ``OAI22x1_ASAP7_75t_L``      38    2     5.83
+``xor2``  ``XOR2x2_ASAP7_75t_L``       38    2     6.41
+``ao22``  ``AO22x1_ASAP7_75t_L``       38    2     5.25
+``buf``   ``BUFx4f_ASAP7_75t_L``       38    2     4.66
+``hold``  ``HB4xp67_ASAP7_75t_R``      152   8     16.33
+``tie``   ``TIELOx1_ASAP7_75t_L``      38    2     1.75
+All                                    684   36    93.9
+========= ============================ ===== ===== ==========
+
+The worst reach of any kind is 28.9 um against the bar of 30 um, and the ring
+spare flops stand 1.5 to 22.8 um from the centre of the ring node's 1,318 flops.
+
+The spares take 93.9 um2 of cell area and 0.27 points of utilization (55.3%
+placed, against 55.1% for release 2.0), and add 80 clock sinks, 11 flops to
+each of chains 0 to 6 and 4 to chain 7.
+The power on the workload at TT rose by 0.24 mW at 1.070 ns (63.16 against
+62.92 mW), 0.19 mW of it in the clock (4.81 against 4.62 mW).
+Against release 2.0, with the placement and repairs that follow from the fixed
+groups:
+
+======================================= =================== ===================
+Figure                                  2.0                 2.1
+======================================= =================== ===================
+Placed cells                            60,190              61,042
+Cell area                               10,981.8 um2        11,069.9 um2
+Repair buffers, hold / timing / port /  1,067 / 4,965 /     1,158 / 4,967 /
+slew / all                              1,072 / 43 / 7,147  1,072 / 41 / 7,238
+Hold cells on scan links / AXI inputs   16 / 280            12 / 274
+Scan-chain links                        58.4 mm             60.2 mm
+Global-route overflow                   254                 328
+======================================= =================== ===================
+
 Worst paths
 -----------
 
-At 1,070 ps the worst setup paths at SS enter at the request ports and at
-``m_axi_awready``: ``relocation_data[17]`` to the intake's
-``slot_block[30]`` through the same-LBA search (+12.6 ps on the extracted
-wires, +11.4 ps at sign-off), the lookup and commit ports into the same search
-(+42.3 and +48.5 ps), and AWREADY into the AXI manager's slot state (+17.0 ps).
-The worst path between registers has +54.8 ps, and the worst into an SRAM pin
-+74.6 ps.
+At 1,070 ps the worst setup paths at SS still enter at the request ports and at
+``m_axi_awready``: ``relocation_data[17]`` to the intake's ``slot_block[26]``
+through the same-LBA search (+28.9 ps on the extracted wires of
+``make path-report``, +31.4 ps at sign-off), and AWREADY into the clock gates
+and slot state of the AXI manager (+31.4 to +37.2 ps).
 At 1.25 ns every path has 180 ps more.
-The worst hold path at FF runs from ``m_axi_arready`` into the AXI manager's
-outstanding-read counter (``reads_outstanding[1]``), at +12.2 ps at sign-off;
-the next are links between the AXI manager's write-data slots at about 13 ps.
-The routed-block padding left two bits of that counter at 10.6 ps on its own
-extraction, because setup at SS could not pay for a hold cell with 30 ps to
-spare.
-The chip's flat timing may read hold up to 6 ps worse, which leaves 6 ps.
+The worst hold paths at FF are scan-chain links and AXI write-data slots at
+13.0 to 13.2 ps, the padding target of the routed block's hold stage, and
+sign-off read +13.0 ps as the worst.
+The chip's flat timing may read hold up to 6 ps worse, which leaves 7 ps.
 
 Clock insertion
 ---------------
 
-``core_clk`` enters at the south-west corner and reaches the registers and
-SRAM clock pins between 215.1 and 283.1 ps at SS (derated, own report on the
-extracted wires).
+``core_clk`` enters at the south-west corner and reaches the registers between
+221.6 and 286.5 ps at SS, and the SRAM clock pins between 246.6 and 282.4 ps
+(derated, own report on the extracted wires).
+The latest sink is a spare flop, ``spare_g16_sdfh_1``.
 The earliest are the AXI read-data registers whose clock gates were moved one
 stage nearer the root.
 The port budgets count from the mean arrival at the registers, which
-sign-off measured at 240.7 ps at SS, 187.3 ps at TT and 159.2 ps at FF, the
-same at both grades; every port register lies within 41.6 ps of it.
+sign-off measured at 239.6 ps at SS, 186.3 ps at TT and 158.1 ps at FF, the
+same at both grades; every port register lies within 34.3 ps of it.
 Balance the DRAM controller's tree against that mean, because the port
 budgets assume it.
-The timing views carry the tree as the clock pin's clock tree paths, nominal,
-from 185.4 to 260.3 ps at SS, 145.7 to 204.9 ps at TT and 124.4 to 176.0 ps
-at FF at a 10 ps clock slew; add your own 5% derate to them.
+The timing views carry the tree as the clock pin's clock tree paths, nominal:
+``make view-compare`` reads them from 191.6 to 263.6 ps at SS, 150.8 to
+207.0 ps at TT and 129.3 to 177.4 ps at FF; add your own 5% derate to them.
 
 IR drop analysis
 ----------------
@@ -251,14 +299,17 @@ What the checks leave out or estimate
 - The timing views carry the block's 5% derate in their setup and hold checks
   but not in their delays (clock to output and the clock tree paths), which
   your own derate covers.
-
-- Three mutants survive, against bars of 85% and 70%: 28 of 30 of the full
-  draw and 19 of 20 of the control draw are caught. Each survivor changes
-  logic that decides nothing (a compare bit that only an unused state code
-  sets, the order of the counter clear, and a redundant term of the fill issue
-  condition); the testbench's README gives the reasons.
+- Four mutants survive at the 3733 grade and three at the 3200 grade, against
+  bars of 85% and 70%: 27 of 30 of the full draw (28 of 30 at 1.25 ns) and 19
+  of 20 of the control draw are caught. Mutants 2, 28 and 96 change logic that
+  decides nothing, and mutant 11 is caught by the ``ring`` run at 1.25 ns and
+  not at 1.070 ns, for a reason not analyzed; the testbench's README gives
+  both.
 - The scan chains follow the clock tree, so they no longer start and end
-  beside the scan pins, and their links are 53.8 mm long against 28.9 mm when
-  stitched by location.
-- The timing buffers (4,780) are not minimized; the repair after the clock
+  beside the scan pins, and their links are 60.2 mm long against 29.6 mm when
+  stitched by location (release 2.0: 58.4 mm).
+- The timing buffers (4,967) are not minimized; the repair after the clock
   tree varies by several hundred of them from one layout to the next.
+- The spare report judges reach to each spare's centre, with 1 um of the
+  30 um bar left for the distance to its pins, and does not time a fix made
+  of spares; the tie cell of each group holds 31 inputs, which no check limits.

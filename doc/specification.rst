@@ -856,8 +856,8 @@ and the floorplan check's chain rule is run on the changed netlist.
 Cost and utilization
 ~~~~~~~~~~~~~~~~~~~~
 
-The spares take 85.7 um2, 0.78% of release 2.0's cell area (10,981.8 um2;
-the bar is 2%), and 0.25 points of utilization.
+The spares take 93.9 um2, 0.86% of release 2.0's cell area (10,981.8 um2;
+the bar is 2%), and 0.27 points of utilization.
 They add 76 sinks to the ``core_clk`` tree and 4 to the ``ring_clk`` tree,
 about 11 flops to each of chains 0 to 6 and 4 to chain 7.
 Their inputs are held, so they take leakage and, for the flops, clock pin power

@@ -362,6 +362,18 @@ Period is that of ``core_clk`` in the functional mode that the run timed.
      - 16,782.8
      - --
      - ``2026-12-21-spares-trial.rst``
+   * - 2026-12-21
+     - release 2.1 with spare cells, record run on d64cb92 from an empty build folder, SIGNOFF PASS at both grades
+     - 1,070 and 1,250
+     - GDS and sign-off (routed, SS)
+     - +31.4 at 1,070, +211.4 at 1,250 (shift +295.4)
+     - 0
+     - +13.0 (FF)
+     - 328
+     - 0
+     - 16,782.8
+     - 11,070
+     - ``2026-12-21-spares-record.rst``
 
 The area of the first row is the cell area of a synthesis without clock gating
 and is not comparable with the later rows, which give the area figure of the
