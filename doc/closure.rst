@@ -28,7 +28,10 @@ folder started empty, with ``make signoff SIGNOFF_FLAGS=--record``, which
 passed at both grades (``SIGNOFF PASS``, 29 checks each) with every one of the
 project's own scripts (``runs/2026-12-21-spares-record.rst``), unless a row says
 otherwise.
-The README's Release table gives the release commit and its run.
+Its release commit is e377ede, whose release run passed at both grades from a
+clean clone whose build folder started empty (``SIGNOFF PASS``, 30 checks
+each, every own script passed, the same digests), as the README's Release
+table records (``runs/2026-12-22-2.1-release.rst``).
 
 =================== =========================================================== =========================
 View                File                                                        Source

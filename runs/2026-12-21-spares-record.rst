@@ -94,3 +94,10 @@ The structure, equivalence (with the synthesized netlist and with the RTL) and
 crossings checks passed with the spares in the final netlist, and no allow
 entry names them.
 The gate-level runs of both netlists passed with the spare flops in the chains.
+
+``make view-compare`` at both grades, on the build of the second spare layout
+(the same final DEF), timed each timing view against the routed block in its
+corner: the port slacks agree within 1 ps (``m_axi_rdata[0]`` setup at SS
+1,063.8 ps on the block and 1,064.5 ps on the view at 1.070 ns), and the views'
+clock-to-output and clock tree figures are nominal, 5% under the block's
+derated ones, as the integration notes say.

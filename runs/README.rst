@@ -374,6 +374,18 @@ Period is that of ``core_clk`` in the functional mode that the run timed.
      - 16,782.8
      - 11,070
      - ``2026-12-21-spares-record.rst``
+   * - 2026-12-22
+     - release run of 2.1 on e377ede from an empty build folder, SIGNOFF PASS at both grades under the release bars, digests equal to the record build's
+     - 1,070 and 1,250
+     - GDS and sign-off (routed, SS)
+     - +31.4 at 1,070, +211.4 at 1,250 (shift +295.4)
+     - 0
+     - +13.0 (FF)
+     - 328
+     - 0
+     - 16,782.8
+     - 11,070
+     - ``2026-12-22-2.1-release.rst``
 
 The area of the first row is the cell area of a synthesis without clock gating
 and is not comparable with the later rows, which give the area figure of the
