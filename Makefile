@@ -5,6 +5,7 @@ include flow/flow.mk
 include flow/checks.mk
 include flow/kit.mk
 include flow/handoff.mk
+include flow/eco.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
