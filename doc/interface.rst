@@ -479,8 +479,8 @@ zero and are ignored on write.
 ======= =================== ====== ========== ==================================================================================================================================
 Address Name                Access Reset      Fields
 ======= =================== ====== ========== ==================================================================================================================================
-0x00    ``STATUS``          RO     0          [0] clearing, [1] flush busy, [2] sticky error, [3] counter saturated, [4] journal full, [5] commits held (flush, or journal full)
-0x01    ``CONTROL``         WO     --         [0] start flush, [1] clear counter saturated
+0x00    ``STATUS``          RO     0          [0] clearing, [1] flush busy, [2] sticky error, [3] counter saturated, [4] journal full, [5] commits held (flush, or journal full), [6] count underflow (release 2.2 on)
+0x01    ``CONTROL``         WO     --         [0] start flush, [1] clear counter saturated and count underflow
 0x02    ``MAP_BASE_LO``     RW     0          [31:5] address bits 31:5
 0x03    ``MAP_BASE_HI``     RW     0          [7:0] address bits 39:32
 0x04    ``HEADER_BASE_LO``  RW     0          [31:5] address bits 31:5
@@ -518,6 +518,16 @@ A write of ``COUNTER_WINDOW`` leaves every count as it is, so firmware writes th
 counts of the new window after it.
 A count stops at 0 and at 65,535 instead of wrapping, and sets ``STATUS`` [3],
 which stays set until firmware writes ``CONTROL`` [1].
+A debit that stops a count at 0, because it is larger than the count, also
+sets ``STATUS`` [6], on the same clock edge as [3], so that firmware can tell an
+underflow (stale counts, for instance after ``COUNTER_WINDOW`` moved) from a
+credit past 65,535.
+A credit that stops a count at 65,535 sets [3] alone.
+A debit that takes a count to exactly 0 sets neither.
+A write of ``CONTROL`` [1] clears [3] and [6] together, and a core reset clears
+both; when a count stops in the cycle that the clear is applied, the bits stay
+set.
+``STATUS`` [6] exists from release 2.2 on and reads 0 in earlier releases.
 A write of ``COUNTER_DATA`` sets the selected count.
 The order between a ring write of a count and the commits that move the same
 count is free.
