@@ -872,6 +872,157 @@ An earlier text of this specification gave two points, while the floorplan
 check held five; release 2.0 read 55.1% placed and 56.2% after routing, inside
 five points and outside two.
 
+Release 2.2: count underflow in metal
+-------------------------------------
+
+Release 2.2 adds ``STATUS`` [6], count underflow, as the interface document
+gives it under Live-byte counters.
+It is made as a late fix on a production block: on release 2.1's final
+database, in 2.1's spare cells, with no cell added, removed, resized or moved, so
+that only metal and via layers change.
+``rtl/``, ``tb/``, the constraints and the flow stay as released, so that
+``make`` rebuilds 2.1's database.
+The change itself is three files in ``eco/``: a patch of the RTL, a patch of the
+bench, both applied by ``make eco-sources`` to copies in ``build/eco1/``, and the
+change list that the ECO stage applies to a copy of the rebuilt database.
+
+RTL change
+~~~~~~~~~~
+
+Whether a count stopped because of a debit or of a credit is known only in the
+modify cycle of its register file, from ``sum[f][16]`` with
+``modify_op[f].debit``.
+The one register after it, ``u_live_counters.saturated``, ORs both files and
+both directions, and ``written_data`` holds only the clamped count, which is 0
+for an exact debit too.
+The patch therefore adds two registers that mirror those of [3]:
+
+================================ ===================================================================
+Register                         Next state
+================================ ===================================================================
+``u_live_counters.underflow``    0 in reset, else OR over both files of ``modify_valid[f]`` and
+                                 ``new_underflow[f]`` (an add that debits and borrows), beside
+                                 ``saturated`` and on its edge
+``u_config_regs.underflow``      0 in reset, else 1 when ``counter_underflow`` is set, else 0 when
+                                 ``CONTROL`` [1] is written, else held: the reset, the edge and the
+                                 priority of set over clear of ``STATUS`` [3]
+================================ ===================================================================
+
+``status_word`` takes the sticky register as bit 6.
+Sign-off's equivalence compares register by register, so the netlist change
+builds exactly these two registers and next-state functions, and the term of
+``reg_rd_data[6]`` that reads the sticky register when ``STATUS`` is swept.
+
+Netlist change
+~~~~~~~~~~~~~~
+
+The change taps nets of 2.1's final netlist by name.
+Each tap was found by tracing the fan-in of a register's D pin, and its function
+was established by random simulation of that cone from the registers and macro
+outputs that bound it, with counts biased so that borrows and carries occur,
+against the RTL expression.
+The whole change is then proved by sign-off's equivalence against the
+resynthesized patched RTL.
+
+================= =========================== ==================================================== ===========
+Net               Driver                      RTL signal                                           Place (um)
+================= =========================== ==================================================== ===========
+``_022209_``      ``remap13433`` (OA21x2)     ``new_underflow[0]``, add, debit and borrow, file 0  97.1, 13.5
+``_023162_``      ``remap13387`` (OA21x2)     ``new_underflow[1]``                                 118.4, 20.5
+``_034107_``      ``_067410_`` (INVx1)        ``modify_valid[0]``                                  96.5, 21.6
+``_045065_``      ``_078310_`` (INVx1)        ``modify_valid[1]``                                  117.6, 22.4
+``net13283``      ``rebuffer13283``           the counters' ``reset``, a copy of its buffer tree   near g04
+``net6801``       ``rebuffer6801``            the core registers' ``reset``, the same tree         near g08
+``net2791``       ``rebuffer2791`` (INVx1)    ``reg_wr_data[1]``                                   83.4, 48.6
+``_039549_``      ``_072809_`` (AND2x2)       ``write_new`` with ``reg_wr_addr`` at ``CONTROL``    69.0, 50.5
+``_048307_``      ``_081552_`` (AO21x1)       ``sweep_word`` not equal to ``STATUS``               60.5, 54.3
+``_048405_``      ``_081650_`` (AND4x1)       ``reg_rd_data[6]`` of 2.1, inverted                  66.0, 55.6
+================= =========================== ==================================================== ===========
+
+Every tap but ``_048405_`` gains one load.
+The entry bit ``u_ring_node.send_entry[14]``, which takes ``reg_rd_data[6]`` into
+the update queue, moves from 2.1's output inverter ``_081651_`` to the new term;
+that inverter stays in place with no load.
+Bit 6 is live in other words, so the ring node's copy of it exists and no
+ring-domain spare is used; a ring flop fed from the core's sticky register would
+be an unsynchronized crossing.
+
+Three core groups give the seven spares:
+
+===== ========== ================================================= =========================================
+Group Spare      Function                                          Inputs
+===== ========== ================================================= =========================================
+g04   ``aoi22``  ``eco1_underflow_any_n``, no underflow this cycle ``_022209_``, ``_034107_``, ``_023162_``,
+                                                                   ``_045065_``
+g04   ``nor2_0`` next state of the pulse register, 0 in reset      ``eco1_underflow_any_n``, ``net13283``
+g04   ``sdfh_0`` ``u_live_counters.underflow``                     D ``eco1_underflow_pulse_next``
+g08   ``ao22``   ``eco1_underflow_keep_n``, bit clear or clearing  QN of ``g08 sdfh_0`` on both A inputs,
+                                                                   ``net2791``, ``_039549_``
+g08   ``aoi22``  next state of the sticky register                 QN of ``g04 sdfh_0``,
+                                                                   ``eco1_underflow_keep_n``,
+                                                                   ``net6801`` on both B inputs
+g08   ``sdfh_0`` ``u_config_regs.underflow``                       D ``eco1_underflow_sticky_next``
+g07   ``oai22``  ``eco1_status_read_6``, ``reg_rd_data[6]``        ``_048307_``, QN of ``g08 sdfh_0``,
+                 with the ``STATUS`` term                          ``_048405_`` on both B inputs
+===== ========== ================================================= =========================================
+
+The spare flops keep their names, their scan links and their clock, so the
+chains are as in 2.1 and each flop's QN also feeds the next flop of its chain.
+Dont-touch is lifted from the seven spares and from the tie nets of groups g04,
+g07 and g08, whose unused inputs stay on them; the tie nets get it back after
+routing.
+The change list holds 47 lines: 26 pins taken off tie nets and moved to their
+new nets, one entry pin moved, and seven outputs connected, on 21 nets that
+are routed again.
+
+Timing plan
+~~~~~~~~~~~
+
+The underflow is known at the end of the counters' read-modify-write, which
+failed by up to 101 ps at 1,070 ps before the closure of the 3733 grade (run
+record "Release 1.1 at the LPDDR4X-3733 grade").
+The plan starts from 2.1's slack at SS at 1,070 ps in the functional mode, on
+the views' extracted wires: +154.1 ps at ``u_live_counters.saturated`` D, +61.3
+ps at the write-data pins of file 0 and +49.3 ps at those of file 1.
+The borrow nets have no buffered copies, so the taps are the nets themselves,
+and the group is the one nearest the file with the less margin.
+
+======================================= =========== ========== ======== =========== ============
+Path (SS, 1,070 ps)                     2.1 slack   Wire (um)  Estimate After       FF hold after
+======================================= =========== ========== ======== =========== ============
+``_023162_`` to file 1 write data       +49.3 ps    9.5        +45 ps   +44.9 ps    +17.3 ps
+``_022209_`` to file 0 write data       +106.4 ps   27.6       +95 ps   +87.9 ps    +19.3 ps
+Pulse register D (new)                  --          9.5, 27.6  +250 ps  +249.1 ps   +52.8 ps
+Sticky register D (new)                 --          52, 37.8   +400 ps  +437.2 ps   +45.2 ps
+``send_entry[14]`` D                    +229.5 ps   35.5, 20.9 +190 ps  +183.8 ps   +71.4 ps
+``u_live_counters.saturated`` D         +154.1 ps   --         +154 ps  +154.0 ps   +75.8 ps
+======================================= =========== ========== ======== =========== ============
+
+The estimates were made from the 2.1 arrivals, the wire from each tap's driver
+to the spare's pin, and the kit's SS delay of each spare; the measured column
+comes from the changed layout on its own extracted wires.
+The worst setup path of the block does not pass through the change.
+Every new hold path keeps more than the 10 ps kept at FF, so none of the
+groups' hold cells is used; they would go only on the clear and reset
+branches, never on the D path that the set shares, since an ``HB4xp67`` costs
+about 85 ps at SS.
+
+Build and checks
+~~~~~~~~~~~~~~~~
+
+``make eco-start`` rebuilds 2.1's final database with the released flow and
+starts the change only if the final DEF's digests equal
+``views/layout_digest.txt``.
+``make eco-change`` applies the change list to a copy, takes the wires off the
+touched nets, routes them incrementally with the rest of the routing kept, and
+writes the final database, DEF, netlist and GDS as the released flow does.
+The routed-block hold stage does not run, and nothing adds, removes, resizes or
+moves a cell.
+``make eco-views`` writes the change's hand-off views into a folder of their own,
+and ``make eco-signoff`` runs both sign-off configurations of the change, with
+the frozen check against 2.1's final layout, and the project's own scripts on
+the changed layout.
+
 Timing budgets
 --------------
 
