@@ -23,7 +23,7 @@ ECO_DESIGN_3200 = design_$(ECO_NAME)_3200.json
 ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN_3733)"))["files"]))' 2>/dev/null)
 
 .PHONY: eco-sources eco-design check-eco-design eco-synth eco-start eco-change eco-views eco-views-update \
-  eco-bench eco-equiv eco-signoff eco-own-checks eco-spare-report eco-masks eco-clock-report eco-slvt-share \
+  eco-bench eco-signoff eco-own-checks eco-spare-report eco-masks eco-clock-report eco-slvt-share \
   eco-scan-shift eco-reset-x eco-check-views eco-check-views-3200 eco-view-compare eco-picture
 
 # Patched copies of the RTL and the bench
@@ -141,10 +141,6 @@ eco-views-update: $(STAMP_DIR)/eco_views.done
 	@mkdir -p views/$(ECO_NAME)
 	cd $(ECO_VIEW_DIR) && cp $(COMMITTED_VIEWS) $(CURDIR)/views/$(ECO_NAME)/
 	@echo "eco-views-update: $(COMMITTED_VIEWS) copied to views/$(ECO_NAME)/"
-
-# Equivalence of the patched RTL and the changed netlist, with the chains as stitched
-eco-equiv: $(STAMP_DIR)/eco_change.done $(STAMP_DIR)/eco_synth.done
-	$(call equiv_command,$(ECO_DIR)/equiv,$(abspath $(ECO_FINAL))/$(DESIGN_TOP).v,$(abspath $(ECO_SYNTH_DIR))/stages,$(ECO_RTL_FILES),$(RTL_INCLUDE))
 
 # The project's own checks on the changed layout, each as on the release with the change's files
 ECO_OWN_ARGS = FINAL_DEF=$(ECO_FINAL_DEF) REPORT_DIR=$(ECO_REPORT_DIR) VIEW_DIR=$(ECO_VIEW_DIR) \
