@@ -60,8 +60,8 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL$$failed"; exit 1; fi; \
 	echo "own-checks: all passed"
 
-# Landing check
-ci: check-grade mutants check-cases check-cases-sim reset-x place check-floorplan equiv early
+# Landing check, with the patched bench of release 2.2 on the patched RTL
+ci: check-grade mutants eco-bench check-cases check-cases-sim reset-x place check-floorplan equiv early
 	@echo "ci: all checks passed"
 
 clean:

@@ -991,16 +991,18 @@ and the group is the one nearest the file with the less margin.
 Path (SS, 1,070 ps)                     2.1 slack   Wire (um)  Estimate After       FF hold after
 ======================================= =========== ========== ======== =========== ============
 ``_023162_`` to file 1 write data       +49.3 ps    9.5        +45 ps   +44.9 ps    +17.3 ps
-``_022209_`` to file 0 write data       +106.4 ps   27.6       +95 ps   +87.9 ps    +19.3 ps
+``_022209_`` to file 0 write data       +106.4 ps   27.6       --       +87.9 ps    +19.3 ps
 Pulse register D (new)                  --          9.5, 27.6  +250 ps  +249.1 ps   +52.8 ps
-Sticky register D (new)                 --          52, 37.8   +400 ps  +437.2 ps   +45.2 ps
+Sticky register D (new)                 --          52, 37.8   +300 ps  +437.2 ps   +45.2 ps
 ``send_entry[14]`` D                    +229.5 ps   35.5, 20.9 +190 ps  +183.8 ps   +71.4 ps
 ``u_live_counters.saturated`` D         +154.1 ps   --         +154 ps  +154.0 ps   +75.8 ps
 ======================================= =========== ========== ======== =========== ============
 
-The estimates were made from the 2.1 arrivals, the wire from each tap's driver
-to the spare's pin, and the kit's SS delay of each spare; the measured column
-comes from the changed layout on its own extracted wires.
+The estimates were made before the change from the 2.1 arrivals, the wire from
+each tap's driver to the spare's pin and the kit's SS delay of each spare, and
+give the least slack expected; none was made for the file 0 tap, whose 2.1
+margin is twice that of file 1.
+The measured columns come from the changed layout on its own extracted wires.
 The worst setup path of the block does not pass through the change.
 Every new hold path keeps more than the 10 ps kept at FF, so none of the
 groups' hold cells is used; they would go only on the clear and reset
