@@ -24,7 +24,7 @@ ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("
 
 .PHONY: eco-sources eco-design check-eco-design eco-synth eco-start eco-change eco-views eco-views-update \
   eco-bench eco-signoff eco-own-checks eco-spare-report eco-masks eco-clock-report eco-slvt-share \
-  eco-scan-shift eco-reset-x eco-check-views eco-check-views-3200 eco-view-compare eco-picture
+  eco-scan-shift eco-reset-x eco-check-views eco-check-views-3200 eco-view-compare eco-picture-routed
 
 # Patched copies of the RTL and the bench
 ECO_SOURCE_INPUTS = $(RTL_FILES) $(wildcard tb/*.sv) $(ECO_RTL_PATCH) $(ECO_BENCH_PATCH)
@@ -176,6 +176,12 @@ eco-view-compare: $(STAMP_DIR)/eco_views.done
 	    grep "^view_compare:" $$log; \
 	  done; \
 	done
+
+# Picture of the changed routed layout, the README's, with the supply mesh and pins hidden
+eco-picture-routed: $(STAMP_DIR)/eco_change.done
+	mkdir -p doc/images
+	IMAGE_DEF=$(ECO_FINAL_DEF) IMAGE_PNG=$(abspath doc/images/l2p_engine_routed.png) IMAGE_MACRO_LEFS='$(MACRO_LEFS)' \
+	  FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/layout_image.tcl
 
 # Whole sign-off of the change at both grades, one after the other, then the project's own scripts on it
 eco-signoff: $(STAMP_DIR)/eco_change.done $(STAMP_DIR)/eco_views.done $(STAMP_DIR)/eco_synth.done check-eco-design

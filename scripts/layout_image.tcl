@@ -11,9 +11,13 @@ foreach lef $::env(IMAGE_MACRO_LEFS) { read_lef $lef }
 read_def $::env(IMAGE_DEF)
 
 # Drop the supply mesh from the picture so that the cells and macros show
+# The block's supply pins are drawn over the whole mesh, so their shapes go too.
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
         foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+        foreach bterm [$net getBTerms] {
+            foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+        }
     }
 }
 save_image -resolution 0.25 $::env(IMAGE_PNG)
