@@ -213,3 +213,52 @@ def worst_reach(segments, points):
                 if value > worst[0]:
                     worst = (value, x, y)
     return worst
+
+
+def read_changes(path):
+    """Lines of a change list: [(line number, action, instance, pin, net)].
+
+    Each line is an action (disconnect or connect), an instance, a pin, a net and a reason.
+    """
+    changes = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.strip()
+            if not text or text.startswith("#"):
+                continue
+            words = text.split(None, 4)
+            if len(words) < 5 or words[0] not in ("disconnect", "connect"):
+                raise ValueError(f"{path} line {number}: needs an action (disconnect or connect), "
+                                 "an instance, a pin, a net and a reason")
+            changes.append((number, words[0], words[1], words[2], words[3]))
+    if not changes:
+        raise ValueError(f"{path} lists no change")
+    return changes
+
+
+def listed_state(changes):
+    """Where the change list leaves each pin, and where it finds it.
+
+    Returns {(instance, pin): net or None} after the last line on that pin, and
+    {(instance, pin): (action, net)} of the first line on it. Lines on one pin must alternate as the
+    list applies them: a disconnect takes the pin off the net it is on, a connect needs a free pin.
+    """
+    final = {}
+    first = {}
+    for number, action, inst, pin, net in changes:
+        key = (inst, pin)
+        if key not in first:
+            first[key] = (action, net)
+            final[key] = net if action == "disconnect" else None
+        current = final[key]
+        if action == "disconnect":
+            if current != net:
+                raise ValueError(f"change list line {number} takes {inst}/{pin} off {net}, but the lines before "
+                                 f"leave it on {current or 'no net'}")
+            final[key] = None
+        else:
+            if current is not None:
+                raise ValueError(f"change list line {number} connects {inst}/{pin}, which the lines before "
+                                 f"leave on {current}")
+            final[key] = net
+    return final, first

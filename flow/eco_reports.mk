@@ -1,0 +1,32 @@
+# Reports of the metal-only change eco1
+
+ECO_REPORTS_MK_DEFAULT_GOAL := $(.DEFAULT_GOAL)
+
+.PHONY: eco-spare-report check-cases-eco-spares
+
+# Spares of the changed layout: the pins of the change list on their nets, every other spare as in
+# release 2.1, the spares used by group and kind, and the pool left with its reach
+eco-spare-report: $(STAMP_DIR)/eco_change.done
+	@mkdir -p $(ECO_REPORT_DIR)
+	python3 scripts/spare_report.py --stage eco --plan $(SPARE_PLAN) --def $(ECO_FINAL_DEF) --changes $(ECO_CHANGES) \
+	  --lefs '$(CHECK_LEFS)' > $(ECO_REPORT_DIR)/spare_report.txt 2>&1; status=$$?; \
+	  grep "^spare_report:" $(ECO_REPORT_DIR)/spare_report.txt; exit $$status
+
+# The spare report must fail on a change list that the changed layout does not match. The case needs
+# the changed layout, so it stays out of check-cases, which CI runs without the change.
+ECO_CASE_CHANGES = tests/cases/$(ECO_NAME)_changes_mismatch.changes
+ECO_CASE_REASON = spare_g08_aoi22/B2 is on net6801, the list gives net13283
+check-cases-eco-spares: $(STAMP_DIR)/eco_change.done
+	@mkdir -p $(BUILD_DIR)
+	@if python3 scripts/spare_report.py --stage eco --plan $(SPARE_PLAN) --def $(ECO_FINAL_DEF) \
+	    --changes $(ECO_CASE_CHANGES) --lefs '$(CHECK_LEFS)' > $(BUILD_DIR)/check_cases_eco_spares.log 2>&1; then \
+	  echo "check-cases: the spare report passed $(ECO_CASE_CHANGES)"; exit 1; \
+	elif ! grep -q "FAIL .*$(ECO_CASE_REASON)" $(BUILD_DIR)/check_cases_eco_spares.log \
+	    || ! grep -q "FAIL (1 items)" $(BUILD_DIR)/check_cases_eco_spares.log; then \
+	  grep FAIL $(BUILD_DIR)/check_cases_eco_spares.log; \
+	  echo "check-cases: the spare report failed $(ECO_CASE_CHANGES), but not on $(ECO_CASE_REASON) alone"; exit 1; \
+	else grep "FAIL" $(BUILD_DIR)/check_cases_eco_spares.log | sed 's/^spare_report: /check-cases: eco mismatch: /'; \
+	  echo "check-cases: the spare report fails on $(ECO_CASE_CHANGES), as it must"; fi
+
+# Leave the including Makefile's default goal as it was
+.DEFAULT_GOAL := $(ECO_REPORTS_MK_DEFAULT_GOAL)
