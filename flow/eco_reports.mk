@@ -2,7 +2,7 @@
 
 ECO_REPORTS_MK_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 
-.PHONY: eco-spare-report check-cases-eco-spares
+.PHONY: eco-spare-report eco-masks check-cases-eco-spares check-cases-eco-masks
 
 # Spares of the changed layout: the pins of the change list on their nets, every other spare as in
 # release 2.1, the spares used by group and kind, and the pool left with its reach
@@ -27,6 +27,27 @@ check-cases-eco-spares: $(STAMP_DIR)/eco_change.done
 	  echo "check-cases: the spare report failed $(ECO_CASE_CHANGES), but not on $(ECO_CASE_REASON) alone"; exit 1; \
 	else grep "FAIL" $(BUILD_DIR)/check_cases_eco_spares.log | sed 's/^spare_report: /check-cases: eco mismatch: /'; \
 	  echo "check-cases: the spare report fails on $(ECO_CASE_CHANGES), as it must"; fi
+
+# What the change cost in masks: the layers whose shapes differ, the nets rerouted, and the digests of
+# the start and the changed layout
+ECO_MASK_LEFS = $(PLATFORM_LEF_DIR)/asap7_tech_1x_201209.lef
+eco-masks: $(STAMP_DIR)/eco_change.done
+	@mkdir -p $(ECO_REPORT_DIR)
+	python3 scripts/eco_masks.py --lefs '$(ECO_MASK_LEFS)' $(ECO_START)/$(DESIGN_TOP).def $(ECO_FINAL_DEF) \
+	  > $(ECO_REPORT_DIR)/eco_masks.txt 2>&1; status=$$?; grep "^eco_masks:" $(ECO_REPORT_DIR)/eco_masks.txt; exit $$status
+
+# The mask report must fail when a component has moved
+check-cases: check-cases-eco-masks
+check-cases-eco-masks:
+	@mkdir -p $(BUILD_DIR)
+	@if python3 scripts/eco_masks.py tests/cases/digest_unrouted.def tests/cases/eco_masks_moved.def \
+	    > $(BUILD_DIR)/check_cases_eco_masks.log 2>&1; then \
+	  echo "check-cases: the mask report passed tests/cases/eco_masks_moved.def"; exit 1; \
+	elif ! grep -q "FAIL components digest differs" $(BUILD_DIR)/check_cases_eco_masks.log; then \
+	  cat $(BUILD_DIR)/check_cases_eco_masks.log; \
+	  echo "check-cases: the mask report failed tests/cases/eco_masks_moved.def, but not on the components"; exit 1; \
+	else grep FAIL $(BUILD_DIR)/check_cases_eco_masks.log | sed 's/^eco_masks: /check-cases: moved: /'; \
+	  echo "check-cases: the mask report fails on tests/cases/eco_masks_moved.def, as it must"; fi
 
 # Leave the including Makefile's default goal as it was
 .DEFAULT_GOAL := $(ECO_REPORTS_MK_DEFAULT_GOAL)
