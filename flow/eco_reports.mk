@@ -2,7 +2,7 @@
 
 ECO_REPORTS_MK_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 
-.PHONY: eco-spare-report eco-masks check-cases-eco-spares check-cases-eco-masks
+.PHONY: eco-spare-report eco-masks eco-picture check-cases-eco-spares check-cases-eco-masks
 
 # Spares of the changed layout: the pins of the change list on their nets, every other spare as in
 # release 2.1, the spares used by group and kind, and the pool left with its reach
@@ -48,6 +48,13 @@ check-cases-eco-masks:
 	  echo "check-cases: the mask report failed tests/cases/eco_masks_moved.def, but not on the components"; exit 1; \
 	else grep FAIL $(BUILD_DIR)/check_cases_eco_masks.log | sed 's/^eco_masks: /check-cases: moved: /'; \
 	  echo "check-cases: the mask report fails on tests/cases/eco_masks_moved.def, as it must"; fi
+
+# Placement picture of the changed layout, the groups that the change uses framed and named
+eco-picture: $(STAMP_DIR)/eco_change.done
+	mkdir -p doc/images
+	IMAGE_DEF=$(ECO_FINAL_DEF) IMAGE_PNG=$(abspath doc/images/$(DESIGN_TOP)_$(ECO_NAME)_spares.png) \
+	  IMAGE_CHANGES=$(abspath $(ECO_CHANGES)) IMAGE_MACRO_LEFS='$(MACRO_LEFS)' FLOW_HOME=$(FLOW_HOME) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/spare_image.tcl
 
 # Leave the including Makefile's default goal as it was
 .DEFAULT_GOAL := $(ECO_REPORTS_MK_DEFAULT_GOAL)

@@ -56,5 +56,55 @@ dict for {group box} $boxes {
     }
 }
 if {[dict get $counts core] == 0} { error "spare_image: no spare cells in $::env(IMAGE_DEF)" }
+
+# Spares that a change list uses
+set used {}
+set others {}
+if {[info exists ::env(IMAGE_CHANGES)] && $::env(IMAGE_CHANGES) ne ""} {
+    puts "spare_image: reading the change list $::env(IMAGE_CHANGES)"
+    set list_file [open $::env(IMAGE_CHANGES)]
+    while {[gets $list_file line] >= 0} {
+        set words [regexp -all -inline {\S+} $line]
+        if {[llength $words] < 2 || [string index [lindex $words 0] 0] eq "#"} continue
+        set name [lindex $words 1]
+        if {[regexp {^spare_([gr]\d+)_} $name -> group]} {
+            if {[$block findInst $name] eq "NULL"} { error "spare_image: the change list names $name, which the layout lacks" }
+            dict set used $group $name 1
+        } else {
+            dict set others $name 1
+        }
+    }
+    close $list_file
+    if {[dict size $used] == 0} { error "spare_image: the change list uses no spare" }
+}
+
+# Each group that the change uses gets a square of 14 um on M2 under its own mark, which shows as a red
+# frame, and a label above it. The label is an instance of a blank master made in this session, because
+# save_image draws instance names but no GUI labels in batch mode, and it draws a name only in a box of
+# about 20 by 10 um or more at this resolution.
+if {[dict size $used] > 0} {
+    set label_lib [odb::dbLib_create [ord::get_db] spare_image_labels [ord::get_db_tech]]
+    set label_master [odb::dbMaster_create $label_lib spare_label]
+    $label_master setWidth [expr {20 * $dbu}]
+    $label_master setHeight [expr {10 * $dbu}]
+    $label_master setType BLOCK
+    $label_master setFrozen
+    set used_layer [[ord::get_db_tech] findLayer M2]
+    set frame [expr {7 * $dbu}]
+    set cells 0
+    dict for {group names} $used {
+        lassign [dict get $boxes $group] x0 y0 x1 y1
+        set cx [expr {($x0 + $x1) / 2}]
+        set cy [expr {($y0 + $y1) / 2}]
+        odb::dbObstruction_create $block $used_layer [expr {$cx - $frame}] [expr {$cy - $frame}] [expr {$cx + $frame}] [expr {$cy + $frame}]
+        set label [odb::dbInst_create $block $label_master $group]
+        $label setLocation [expr {$cx - 10 * $dbu}] [expr {$cy + $frame}]
+        $label setPlacementStatus FIRM
+        incr cells [dict size $names]
+        puts "spare_image: $group uses [join [lsort [dict keys $names]]]"
+    }
+    puts "spare_image: $cells spares used in [dict size $used] groups, other cells on the list: [dict size $others]"
+}
+
 save_image -resolution 0.2 $::env(IMAGE_PNG)
 puts "spare_image: wrote $::env(IMAGE_PNG) with [dict get $counts core] core and [dict get $counts ring] ring-domain groups marked"
