@@ -6,6 +6,7 @@ include flow/checks.mk
 include flow/kit.mk
 include flow/handoff.mk
 include flow/eco.mk
+include flow/eco_reports.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8

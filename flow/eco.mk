@@ -192,7 +192,7 @@ eco-signoff: $(STAMP_DIR)/eco_change.done $(STAMP_DIR)/eco_views.done $(STAMP_DI
 	exit $$status
 
 ECO_OWN_CHECKS = eco-scan-shift eco-reset-x eco-clock-report eco-slvt-share eco-check-views eco-check-views-3200 \
-  eco-spare-report eco-masks
+  eco-spare-report check-cases-eco-spares eco-masks
 eco-own-checks:
 	@failed=""; \
 	for check in $(ECO_OWN_CHECKS); do \

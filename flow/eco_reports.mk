@@ -8,7 +8,7 @@ ECO_REPORTS_MK_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 # release 2.1, the spares used by group and kind, and the pool left with its reach
 eco-spare-report: $(STAMP_DIR)/eco_change.done
 	@mkdir -p $(ECO_REPORT_DIR)
-	python3 scripts/spare_report.py --stage eco --plan $(SPARE_PLAN) --def $(ECO_FINAL_DEF) --changes $(ECO_CHANGES) \
+	python3 scripts/eco_spare_report.py --plan $(SPARE_PLAN) --def $(ECO_FINAL_DEF) --changes $(ECO_CHANGES) \
 	  --lefs '$(CHECK_LEFS)' > $(ECO_REPORT_DIR)/spare_report.txt 2>&1; status=$$?; \
 	  grep "^spare_report:" $(ECO_REPORT_DIR)/spare_report.txt; exit $$status
 
@@ -18,7 +18,7 @@ ECO_CASE_CHANGES = tests/cases/$(ECO_NAME)_changes_mismatch.changes
 ECO_CASE_REASON = spare_g08_aoi22/B2 is on net6801, the list gives net13283
 check-cases-eco-spares: $(STAMP_DIR)/eco_change.done
 	@mkdir -p $(BUILD_DIR)
-	@if python3 scripts/spare_report.py --stage eco --plan $(SPARE_PLAN) --def $(ECO_FINAL_DEF) \
+	@if python3 scripts/eco_spare_report.py --plan $(SPARE_PLAN) --def $(ECO_FINAL_DEF) \
 	    --changes $(ECO_CASE_CHANGES) --lefs '$(CHECK_LEFS)' > $(BUILD_DIR)/check_cases_eco_spares.log 2>&1; then \
 	  echo "check-cases: the spare report passed $(ECO_CASE_CHANGES)"; exit 1; \
 	elif ! grep -q "FAIL .*$(ECO_CASE_REASON)" $(BUILD_DIR)/check_cases_eco_spares.log \

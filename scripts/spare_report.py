@@ -3,8 +3,8 @@
 import argparse
 import sys
 
-from spare_common import (MIX, OUTPUTS, PREFIX, REACH_KINDS, REACH_LIMIT_UM, Def, listed_state, parse_name,
-                          read_changes, read_lef_sizes, row_segments, worst_reach)
+from spare_common import (MIX, OUTPUTS, PREFIX, REACH_KINDS, REACH_LIMIT_UM, Def, parse_name,
+                          read_lef_sizes, row_segments, worst_reach)
 
 # Cell area of release 2.0's final layout, the base of the area bar
 BASE_CELL_AREA_UM2 = 10981.8
@@ -100,23 +100,20 @@ class Netlist:
             passed += 1
         return None, "deeper than 64 cells"
 
-    def feeds_chain_only(self, net, depth=0, listed=frozenset()):
-        """Whether a net reaches only SI pins and scan_out ports, through buffers and hold cells.
-
-        Loads in 'listed' are passed over.
-        """
+    def feeds_chain_only(self, net, depth=0):
+        """Whether a net reaches only SI pins and scan_out ports, through buffers and hold cells."""
         if depth > 16:
             return False
         for port in self.ports(net):
             if not port.startswith("scan_out"):
                 return False
         for inst, pin in self.loads(net):
-            if pin == "SI" or (inst, pin) in listed:
+            if pin == "SI":
                 continue
             cell = self.layout.components[inst][0]
             if pin == "A" and cell.startswith(("BUF", "HB")):
                 out = self.net_of.get((inst, "Y"))
-                if out is None or not self.feeds_chain_only(out, depth + 1, listed):
+                if out is None or not self.feeds_chain_only(out, depth + 1):
                     return False
                 continue
             return False
@@ -143,17 +140,8 @@ def check_plan(report, layout, plan):
                 + (f": {len(extra)} do, first {extra[:3]}" if extra else ""))
 
 
-def check_connections(report, layout, netlist, plan, stage, listed=None):
-    """Inputs held, outputs open, flops on their clock and scan enable.
-
-    Pins in 'listed' ({(inst, pin): net}, from a change list) are left to check_changes, and the loads
-    that it puts on a spare's output or tie net are not counted against the spare.
-    """
-    listed = listed or {}
-
-    def unlisted(loads, net):
-        return [load for load in loads if load not in listed or listed[load] != net]
-
+def check_connections(report, layout, netlist, plan, stage):
+    """Inputs held, outputs open, flops on their clock and scan enable."""
     problems = []
     tie_of = {}
     for name, (cell, x, y, orient, group, domain, kind) in plan.items():
@@ -165,14 +153,12 @@ def check_connections(report, layout, netlist, plan, stage, listed=None):
     expected_loads = {}
     for name, (cell, x, y, orient, group, domain, kind) in plan.items():
         for pin, source in INPUTS[kind].items():
-            if source == "tie" and (name, pin) not in listed:
+            if source == "tie":
                 expected_loads.setdefault(group, set()).add((name, pin))
     for name, (cell, x, y, orient, group, domain, kind) in sorted(plan.items()):
         if name not in layout.components:
             continue
         for pin, source in INPUTS[kind].items():
-            if (name, pin) in listed:
-                continue
             net = netlist.net_of.get((name, pin))
             if net is None:
                 problems.append(f"{name}/{pin} is open")
@@ -197,41 +183,34 @@ def check_connections(report, layout, netlist, plan, stage, listed=None):
                     problems.append(f"{name}/{pin} is not clocked from {root} ungated ({why})")
         # Outputs
         out_pin = OUTPUTS.get(cell, "Y")
-        if (name, out_pin) in listed:
-            continue
         net = netlist.net_of.get((name, out_pin))
-        loads = unlisted(netlist.loads(net), net) if net else []
         if kind == "sdfh":
-            if stage in ("final", "eco"):
+            if stage == "final":
                 if netlist.net_of.get((name, "SI")) is None:
                     problems.append(f"{name}/SI is in no chain")
-                if net is None or not netlist.feeds_chain_only(net, listed={load for load in listed
-                                                                            if listed[load] == net}):
+                if net is None or not netlist.feeds_chain_only(net):
                     problems.append(f"{name}/QN feeds more than the scan chain")
-            elif loads:
-                problems.append(f"{name}/QN drives {loads[:2]} before the stitch")
+            elif net is not None and netlist.loads(net):
+                problems.append(f"{name}/QN drives {netlist.loads(net)[:2]} before the stitch")
         elif kind == "tie":
+            loads = set(netlist.loads(net)) if net else set()
             if netlist.ports(net) if net else False:
                 problems.append(f"{name} drives a port")
-            extra = sorted(set(loads) - expected_loads.get(group, set()))
-            if extra:
-                problems.append(f"{name} also holds {extra[:2]}")
-        elif net is not None and (loads or netlist.ports(net)):
-            problems.append(f"{name}/{out_pin} drives {(loads + netlist.ports(net))[:2]}")
+            if loads != expected_loads.get(group, set()) and name in layout.components:
+                extra = sorted(loads - expected_loads.get(group, set()))
+                if extra:
+                    problems.append(f"{name} also holds {extra[:2]}")
+        elif net is not None and (netlist.loads(net) or netlist.ports(net)):
+            problems.append(f"{name}/{out_pin} drives {(netlist.loads(net) + netlist.ports(net))[:2]}")
     for group, loads in expected_loads.items():
         net = tie_of.get(group)
         held = set(netlist.loads(net)) if net else set()
         missing = loads - held
         if missing:
             problems.append(f"group {group}: {len(missing)} inputs not on the tie net")
-    if listed:
-        text = ("every spare pin that the change list leaves alone is as in release 2.1: inputs held by the "
-                "group's tie cell (flops: D tied, SE on scan_en, CLK on its domain's clock), outputs open but "
-                "the flops' chain links and the loads that the list adds")
-    else:
-        text = ("every spare input is held by its group's tie cell (flops: D tied, SE on scan_en, CLK on its "
-                "domain's clock), every output is open but the flops' chain links")
-    report.item(not problems, text + (f": {len(problems)} problems, first {problems[:4]}" if problems else ""))
+    report.item(not problems, "every spare input is held by its group's tie cell (flops: D tied, SE on "
+                "scan_en, CLK on its domain's clock), every output is open but the flops' chain links"
+                + (f": {len(problems)} problems, first {problems[:4]}" if problems else ""))
 
 
 def ring_figures(report, layout, netlist, sizes, spares):
@@ -279,134 +258,23 @@ def ring_figures(report, layout, netlist, sizes, spares):
                 f" largest {distances[-1]:.1f} um")
 
 
-def check_changes(report, layout, netlist, plan, listed, first):
-    """Every pin of the change list on the net where the list leaves it, and the list's start as in 2.1."""
-    problems = []
-    for (inst, pin), net in listed.items():
-        if inst not in layout.components:
-            problems.append(f"{inst} is not in the layout")
-            continue
-        if parse_name(inst) and inst not in plan:
-            problems.append(f"{inst} carries the spare prefix but is not in the plan")
-        cell = layout.components[inst][0]
-        if pin not in netlist.directions.get(cell, {}):
-            problems.append(f"{inst} ({cell}) has no pin {pin}")
-            continue
-        found = netlist.net_of.get((inst, pin))
-        if found != net:
-            problems.append(f"{inst}/{pin} is on {found or 'no net'}, the list gives {net or 'no net'}")
-    on_spares = sum(1 for inst, _ in listed if inst in plan)
-    report.item(not problems, f"{len(listed)} pins of the change list on their listed nets ({on_spares} on "
-                f"spares, {len(listed) - on_spares} on other cells)"
-                + (f": {len(problems)} problems, first {problems[:4]}" if problems else ""))
-
-    # Start of each listed spare pin against release 2.1
-    problems = []
-    for (inst, pin), (action, net) in first.items():
-        if inst not in plan or inst not in layout.components:
-            continue
-        cell, _, _, _, group, _, kind = plan[inst]
-        if INPUTS[kind].get(pin) == "tie":
-            tie = netlist.net_of.get((f"{PREFIX}{group}_tie", "L"))
-            if tie is None:
-                problems.append(f"group {group} has no tie net")
-                continue
-            start = tie
-        elif kind not in ("sdfh", "tie") and pin == OUTPUTS.get(cell, "Y"):
-            start = None
-        else:
-            continue
-        if action == "disconnect" and net != start:
-            problems.append(f"{inst}/{pin} is taken off {net}, but release 2.1 has it on {start or 'no net'}")
-        elif action == "connect" and start is not None:
-            problems.append(f"{inst}/{pin} is connected without taking it off {start}")
-    report.item(not problems, "the change list starts each spare pin that it names from release 2.1's "
-                "connection (tie net or open)"
-                + (f": {len(problems)} problems, first {problems[:4]}" if problems else ""))
-
-
-def used_spares(netlist, plan, listed):
-    """Spares that the change list names, or whose output drives a net that it connects to."""
-    used = {inst for inst, _ in listed if inst in plan}
-    for net in set(listed.values()) - {None}:
-        driver = netlist.driver(net)
-        if driver and driver[0] in plan:
-            used.add(driver[0])
-    return {name for name in used if plan[name][6] != "tie"}
-
-
-def kind_points(layout, sizes, spares, kind):
-    """Centres in um of the spares of one kind; for the flops the core domain's only."""
-    points = []
-    for name, (group, k) in spares.items():
-        if k != kind or (kind == "sdfh" and not group.startswith("g")):
-            continue
-        cell, status, x, y, orient = layout.components[name]
-        w, h = sizes.get(cell, (0.0, 0.0))
-        points.append((layout.um(x) + w / 2, layout.um(y) + h / 2))
-    return points
-
-
-def report_use(report, layout, sizes, spares, used, listed):
-    """Spares used by group and kind, the groups used, and the pool left with its reach."""
-    report.note(f"spares used: {len(used)} in {len({spares[name][0] for name in used})} groups")
-    report.note(f"{'group':5} {'kind':6} {'used':>4} {'left':>4}  cells")
-    by_group = {}
-    for name in used:
-        group, kind = spares[name]
-        by_group.setdefault((group, kind), []).append(name)
-    order = {kind: index for index, (kind, _, _, _) in enumerate(MIX)}
-    for (group, kind), names in sorted(by_group.items(), key=lambda item: (item[0][0], order[item[0][1]])):
-        left = sum(1 for name, parsed in spares.items() if parsed == (group, kind) and name not in used)
-        report.note(f"{group:5} {kind:6} {len(names):4d} {left:4d}  {' '.join(sorted(names))}")
-    groups = sorted({group for group, _ in by_group})
-    all_groups = {group for group, _ in spares.values()}
-    report.note(f"groups used: {' '.join(groups)} ({len(groups)} of {len(all_groups)})")
-    others = sorted({f"{inst}/{pin}" for inst, pin in listed if inst not in spares})
-    if others:
-        report.note(f"other pins on the list: {' '.join(others)}")
-
-    # Pool left
-    remaining = {name: parsed for name, parsed in spares.items() if name not in used}
-    segments = row_segments(layout)
-    report.note(f"measuring the reach of {len(remaining)} spares left and of all {len(spares)}")
-    report.note("remaining pool by kind, with the worst reach over its cells (flops: core domain only), "
-                "reported and not judged")
-    report.note(f"{'kind':6} {'core':>4} {'ring':>4} {'reach um':>8}  {'worst spot um':13} {'2.1 um':>6}")
-    for kind in REACH_KINDS:
-        core = sum(1 for group, k in remaining.values() if k == kind and group.startswith("g"))
-        ring = sum(1 for group, k in remaining.values() if k == kind and group.startswith("r"))
-        distance, wx, wy = worst_reach(segments, kind_points(layout, sizes, remaining, kind))
-        before, _, _ = worst_reach(segments, kind_points(layout, sizes, spares, kind))
-        where = f"{wx:.1f} {wy:.1f}" if wx is not None else "none left"
-        report.note(f"{kind:6} {core:4d} {ring:4d} {distance:8.1f}  {where:13} {before:6.1f}")
-
-
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--stage", choices=["floorplan", "final", "reach", "eco"], required=True)
+    parser.add_argument("--stage", choices=["floorplan", "final", "reach"], required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lefs", required=True)
     parser.add_argument("--plan")
-    parser.add_argument("--changes")
     args = parser.parse_args()
     report = Report()
-    if args.stage == "eco" and not (args.plan and args.changes):
-        print("spare_report: FAIL stage eco needs --plan and --changes")
-        return 1
-    if args.stage == "eco":
-        report.note(f"reading {args.changes}, {args.def_file} and the LEFs")
     try:
         sizes, directions = read_lef_sizes(args.lefs.split())
         layout = Def(args.def_file, nets=args.stage != "reach")
         plan = read_plan(args.plan) if args.stage != "reach" else None
-        if args.stage == "eco":
-            listed, first = listed_state(read_changes(args.changes))
     except (OSError, ValueError) as error:
         print(f"spare_report: FAIL cannot read the inputs: {error}")
         return 1
-    report.note(f"{args.def_file}, stage {args.stage}"
-                + (f", change list {args.changes}" if args.stage == "eco" else ""))
+    report.note(f"{args.def_file}, stage {args.stage}")
+    units = layout.units
 
     spares = {}
     for name in layout.components:
@@ -460,11 +328,16 @@ def main():
              for domain in ("core", "ring")}
     report.note(f"clock sinks and scan flops added: {flops['core']} on core_clk, {flops['ring']} on ring_clk")
 
-    # Reach, judged before a change takes any spare
+    # Reach
     segments = row_segments(layout)
-    judged_kinds = REACH_KINDS if args.stage != "eco" else []
-    for kind in judged_kinds:
-        points = kind_points(layout, sizes, spares, kind)
+    for kind in REACH_KINDS:
+        points = []
+        for name, (group, k) in spares.items():
+            if k != kind or (kind == "sdfh" and not group.startswith("g")):
+                continue
+            cell, status, x, y, orient = layout.components[name]
+            w, h = sizes.get(cell, (0.0, 0.0))
+            points.append((x / units + w / 2, y / units + h / 2))
         distance, wx, wy = worst_reach(segments, points)
         where = f" at {wx:.1f} {wy:.1f} um" if wx is not None else ""
         domain = " (core domain)" if kind == "sdfh" else ""
@@ -477,14 +350,8 @@ def main():
     if args.stage != "reach":
         netlist = Netlist(layout, directions)
         check_plan(report, layout, plan)
-        if args.stage == "eco":
-            report.note(f"change list: {len(first)} pins, {len({inst for inst, _ in first})} cells")
-            check_connections(report, layout, netlist, plan, args.stage, listed)
-            check_changes(report, layout, netlist, plan, listed, first)
-            report_use(report, layout, sizes, spares, used_spares(netlist, plan, listed), listed)
-        else:
-            check_connections(report, layout, netlist, plan, args.stage)
-        if args.stage in ("final", "eco"):
+        check_connections(report, layout, netlist, plan, args.stage)
+        if args.stage == "final":
             ring_figures(report, layout, netlist, sizes, spares)
 
     if report.failures:
