@@ -36,15 +36,16 @@ model:
 	$(MAKE) -C model model
 
 # Whole sign-off of the final layout and its hand-off views at both grades, one after the other, then
-# the project's own scripts. Every run and script goes on even when an earlier one fails, and the
-# target fails if any did. Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv, and --release for
-# the release bars.
+# the project's own scripts, then the same for the metal-only change of release 2.2 (make eco-signoff).
+# Every run and script goes on even when an earlier one fails, and the target fails if any did. Give
+# SIGNOFF_FLAGS=--record to renew runs/signoff.csv, and --release for the release bars.
 SIGNOFF_FLAGS ?=
 signoff: final views
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG_3200) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full_3200 || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # The views are checked against the limits of each grade

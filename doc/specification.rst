@@ -924,28 +924,29 @@ against the RTL expression.
 The whole change is then proved by sign-off's equivalence against the
 resynthesized patched RTL.
 
-================= =========================== ==================================================== ===========
-Net               Driver                      RTL signal                                           Place (um)
-================= =========================== ==================================================== ===========
-``_022209_``      ``remap13433`` (OA21x2)     ``new_underflow[0]``, add, debit and borrow, file 0  97.1, 13.5
-``_023162_``      ``remap13387`` (OA21x2)     ``new_underflow[1]``                                 118.4, 20.5
-``_034107_``      ``_067410_`` (INVx1)        ``modify_valid[0]``                                  96.5, 21.6
-``_045065_``      ``_078310_`` (INVx1)        ``modify_valid[1]``                                  117.6, 22.4
-``net13283``      ``rebuffer13283``           the counters' ``reset``, a copy of its buffer tree   near g04
-``net6801``       ``rebuffer6801``            the core registers' ``reset``, the same tree         near g08
-``net2791``       ``rebuffer2791`` (INVx1)    ``reg_wr_data[1]``                                   83.4, 48.6
-``_039549_``      ``_072809_`` (AND2x2)       ``write_new`` with ``reg_wr_addr`` at ``CONTROL``    69.0, 50.5
-``_048307_``      ``_081552_`` (AO21x1)       ``sweep_word`` not equal to ``STATUS``               60.5, 54.3
-``_048405_``      ``_081650_`` (AND4x1)       ``reg_rd_data[6]`` of 2.1, inverted                  66.0, 55.6
-================= =========================== ==================================================== ===========
+============ ========================= =============================================================================== ==============
+Net          Driver                    RTL signal                                                                      Driver at (um)
+============ ========================= =============================================================================== ==============
+``_022209_`` ``remap13433`` (OA21x2)   ``new_underflow[0]``, an add that debits and borrows, file 0                    97.1, 13.5
+``_023162_`` ``remap13387`` (OA21x2)   ``new_underflow[1]``, the same in file 1                                        118.4, 20.5
+``_034107_`` ``_067410_`` (INVx1)      ``modify_valid[0]``                                                             96.5, 21.6
+``_045065_`` ``_078310_`` (INVx1)      ``modify_valid[1]``                                                             117.6, 22.4
+``net13283`` ``rebuffer13583`` (INVx4) the counters' ``reset``, in the copy of its buffer tree with a load nearest g04 125.6, 44.8
+``net6801``  ``rebuffer6801`` (BUFx2)  the core registers' ``reset``, from the same tree                               100.4, 44.8
+``net2791``  ``rebuffer2791`` (INVx1)  ``reg_wr_data[1]``                                                              83.4, 48.6
+``_039549_`` ``_072809_`` (AND2x2)     ``write_new`` with ``reg_wr_addr`` at ``CONTROL``                               69.0, 50.5
+``_048307_`` ``_081552_`` (OR3x1)      ``sweep_word`` not equal to ``STATUS``                                          60.5, 54.3
+``_048405_`` ``_081650_`` (AND4x1)     ``reg_rd_data[6]`` of 2.1, inverted                                             66.0, 55.6
+============ ========================= =============================================================================== ==============
 
-Every tap but ``_048405_`` gains one load.
+``net6801`` and ``_048405_`` each gain two loads, and the other taps one.
 The entry bit ``u_ring_node.send_entry[14]``, which takes ``reg_rd_data[6]`` into
-the update queue, moves from 2.1's output inverter ``_081651_`` to the new term;
-that inverter stays in place with no load.
+the update queue, moves from 2.1's output inverter ``_081651_`` to the new term.
+That inverter stays in place with no load.
 Bit 6 is live in other words, so the ring node's copy of it exists and no
-ring-domain spare is used; a ring flop fed from the core's sticky register would
-be an unsynchronized crossing.
+ring-domain spare is used.
+A ring flop fed from the core's sticky register would be an unsynchronized
+crossing.
 
 Three core groups give the seven spares:
 
@@ -969,11 +970,14 @@ g07   ``oai22``  ``eco1_status_read_6``, ``reg_rd_data[6]``        ``_048307_``,
 The spare flops keep their names, their scan links and their clock, so the
 chains are as in 2.1 and each flop's QN also feeds the next flop of its chain.
 Dont-touch is lifted from the seven spares and from the tie nets of groups g04,
-g07 and g08, whose unused inputs stay on them; the tie nets get it back after
-routing.
-The change list holds 47 lines: 26 pins taken off tie nets and moved to their
-new nets, one entry pin moved, and seven outputs connected, on 21 nets that
-are routed again.
+g07 and g08, whose unused inputs stay on them, and the tie nets get it back
+after routing.
+The change list holds 47 lines.
+Twenty spare inputs are taken off their tie nets and connected to their new
+nets (40 lines), the entry pin moves (2 lines), and five spare outputs are
+connected (5 lines).
+The two flops' QN pins stay on their scan nets.
+Sixteen nets of 2.1 and five new ones are routed.
 
 Timing plan
 ~~~~~~~~~~~
@@ -987,27 +991,35 @@ ps at the write-data pins of file 0 and +49.3 ps at those of file 1.
 The borrow nets have no buffered copies, so the taps are the nets themselves,
 and the group is the one nearest the file with the less margin.
 
-======================================= =========== ========== ======== =========== ============
-Path (SS, 1,070 ps)                     2.1 slack   Wire (um)  Estimate After       FF hold after
-======================================= =========== ========== ======== =========== ============
-``_023162_`` to file 1 write data       +49.3 ps    9.5        +45 ps   +44.9 ps    +17.3 ps
-``_022209_`` to file 0 write data       +106.4 ps   27.6       --       +87.9 ps    +19.3 ps
-Pulse register D (new)                  --          9.5, 27.6  +250 ps  +249.1 ps   +52.8 ps
-Sticky register D (new)                 --          52, 37.8   +300 ps  +437.2 ps   +45.2 ps
-``send_entry[14]`` D                    +229.5 ps   35.5, 20.9 +190 ps  +183.8 ps   +71.4 ps
-``u_live_counters.saturated`` D         +154.1 ps   --         +154 ps  +154.0 ps   +75.8 ps
-======================================= =========== ========== ======== =========== ============
+============================================= ========= ========== ======== =========== ==========
+Path, worst through it                        2.1 setup Wire (um)  Estimate Setup after Hold after
+============================================= ========= ========== ======== =========== ==========
+``_023162_`` to file 1's write data           +49.3 ps  9.5        +45 ps   +44.9 ps    +84.7 ps
+``_022209_`` to file 0's write data           +106.4 ps 27.6       --       +87.9 ps    +78.1 ps
+Pulse register D, new                         --        9.5, 27.6  +250 ps  +249.1 ps   +52.8 ps
+Pulse reset branch, new                       --        10.4       --       +433.0 ps   +188.8 ps
+Sticky register D from the pulse, new         --        52         +300 ps  +808.4 ps   +45.2 ps
+Sticky clear branch, new                      --        21.5, 37.8 --       +437.2 ps   +110.9 ps
+Sticky reset branch, new                      --        1.4        --       +458.9 ps   +174.6 ps
+``send_entry[14]`` D from 2.1's bit 6         +229.5 ps 35.5, 20.9 +190 ps  +183.8 ps   +71.4 ps
+``send_entry[14]`` D from the sticky bit, new --        54.4, 20.9 --       +741.1 ps   +71.4 ps
+``u_live_counters.saturated`` D               +154.1 ps --         +154 ps  +154.0 ps   +75.8 ps
+============================================= ========= ========== ======== =========== ==========
 
+Setup is at SS and hold at FF, in the functional mode at 1,070 ps, each the
+worst path through the pin named.
 The estimates were made before the change from the 2.1 arrivals, the wire from
 each tap's driver to the spare's pin and the kit's SS delay of each spare, and
-give the least slack expected; none was made for the file 0 tap, whose 2.1
-margin is twice that of file 1.
+give the least slack expected.
+None was made for the file 0 tap, whose 2.1 margin is twice that of file 1, or
+for the new reset and clear branches, whose sources are registers far from the
+end of a cycle.
 The measured columns come from the changed layout on its own extracted wires.
 The worst setup path of the block does not pass through the change.
 Every new hold path keeps more than the 10 ps kept at FF, so none of the
-groups' hold cells is used; they would go only on the clear and reset
-branches, never on the D path that the set shares, since an ``HB4xp67`` costs
-about 85 ps at SS.
+groups' hold cells is used.
+They would go only on the clear and reset branches, never on the D path that
+the set shares, since an ``HB4xp67`` costs about 85 ps at SS.
 
 Build and checks
 ~~~~~~~~~~~~~~~~
@@ -1021,9 +1033,32 @@ writes the final database, DEF, netlist and GDS as the released flow does.
 The routed-block hold stage does not run, and nothing adds, removes, resizes or
 moves a cell.
 ``make eco-views`` writes the change's hand-off views into a folder of their own,
-and ``make eco-signoff`` runs both sign-off configurations of the change, with
-the frozen check against 2.1's final layout, and the project's own scripts on
-the changed layout.
+and ``make eco-signoff`` runs both sign-off configurations of the change and
+then the project's own scripts on the changed layout.
+``make signoff`` runs the release's sign-off and then the change's, so that one
+command rebuilds and judges every layout from a clean checkout.
+
+Each grade of the change has its own sign-off configuration
+(``signoff/l2p_engine_3733_eco1.toml`` and ``signoff/l2p_engine_eco1.toml``).
+Each includes its own locked limits file, with the content of the released
+grade's, names the design description of the patched copies
+(``design_eco1.json``, ``design_eco1_3200.json``, generated by
+``make eco-design``), takes the resynthesized patched RTL as the synthesized
+design, and holds a ``[frozen]`` table against 2.1's final DEF with the base
+layers, pins and outline kept.
+Its own goals hold the cells added, removed, resized and moved at 0.
+No allow or inserted entry names a spare, since the equivalence checks pair the
+two spare flops with their registers without one.
+
+``make eco-spare-report`` checks every pin of the change list on its listed net
+and every other spare as in 2.1, and reports the spares used and the pool left
+with its reach.
+The 30 um bar holds for 2.1's layout only.
+After the change the ``aoi22`` and ``ao22`` spares reach every site within
+44.0 um and the ``oai22`` spares within 38.8 um, since g04, g07 and g08 have
+none of them left.
+``make eco-masks`` reports the metal and via layers whose shapes differ from
+2.1's final DEF, the nets rerouted, and the digests of both layouts.
 
 Timing budgets
 --------------
