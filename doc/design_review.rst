@@ -820,3 +820,163 @@ the kit's cell views and worked cases.
      - The kit's tie cell has no fanout or capacitance limit on its output,
        and sign-off's electrical check judges the final layout.
      - sign-off electrical
+
+Review of release 2.2
+---------------------
+
+Release 2.2 adds ``STATUS`` [6] as a metal-only change in the spares of
+release 2.1 (the specification's section on release 2.2).
+The plan was reviewed twice.
+The first review read the requirements and the written plan before any design
+work and found E1 to E7.
+The second read the requirements, the specification's section on the change,
+the interface text, the RTL patch, the change list and both netlists, after the
+first layout of the change, and worked each gate's next state, the taps and the
+timing figures by hand and by its own simulation and timing runs (F1 to F8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 37 15
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - The plan fell back on a registered form of the underflow. Whether a
+       count stopped by a debit or a credit is known only in the modify cycle,
+       from ``sum[f][16]`` with the debit of each file. ``saturated`` ORs both
+       files and directions, and ``written_data`` holds only the clamped count,
+       which is 0 for an exact debit too, so any registered form taps the same
+       net or calls a credit overflow in one file an underflow while the other
+       file debits.
+     - serious
+     - No fallback. The taps are the two files' underflow nets of the modify
+       stage, found in 2.1's netlist, and the timing plan starts from 2.1's
+       slack at ``saturated`` D and at the files' write-data pins.
+     - specification; sign-off equivalence and slack of both configurations
+   * - E2
+     - A single spare flop fed from the modify cycle sets [6] one edge before
+       [3], so a ``CONTROL`` [1] write between the two edges leaves [3] set and
+       [6] clear after an underflow, and one more stage gives the opposite.
+     - serious
+     - Two registers that mirror [3]'s: a pulse register beside the counters and
+       a sticky register beside the configuration registers, with [3]'s reset
+       and priority of set over clear. Hold cells would go only on the clear
+       and reset branches.
+     - ``+test=counters`` (clears swept over underflowing debits); the wrong
+       build ``one_edge_early`` fails it; sign-off equivalence
+   * - E3
+     - The planned cases passed a design that sets [6] from ``saturated``
+       whenever some file debits, since debits and credits meet in one modify
+       cycle in ordinary traffic, and no case cleared next to a saturating
+       cycle.
+     - serious
+     - A credit overflow in one file beside a debit that does not saturate in
+       the other, over the 16 phases of the counter refresh read; clears at
+       random points during underflowing debits; the wrong file and one edge
+       off among the builds that must fail.
+     - ``+test=counters``; ``make eco-variants`` (four wrong builds)
+   * - E4
+     - The plan edited the frozen design instead of patching a copy, so CI
+       would synthesize and place a layout that is never shipped, or compare
+       2.1's placed netlist with the new RTL and fail.
+     - serious
+     - ``rtl/``, ``tb/``, the constraints and the flow stay as in 2.1. The RTL and
+       bench patches in ``eco/`` are applied to copies in ``build/eco1/``, and
+       each grade has its own configuration with new locked limits of its name,
+       ``[frozen]`` and its own goals.
+     - ``make eco-start`` (digests of the rebuilt 2.1 layout); sign-off frozen
+       and lock; ``make eco-bench`` in CI
+   * - E5
+     - Dont-touch cannot be lifted from pins: the database holds it on
+       instances and nets, and the tie nets carry it, so taking a spare input
+       off a tie net fails.
+     - minor
+     - The stage lifts it from the used spares and their groups' tie nets and
+       restores it on the tie nets, whose wires are routed again.
+     - ``make eco-change``; ``make eco-spare-report``; ``make eco-masks`` (tie
+       nets among the nets rerouted)
+   * - E6
+     - The plan looked for a ring-domain copy of bit 6, which exists since bit 6
+       is live in other words. The change needs the ``STATUS`` term of
+       ``reg_rd_data[6]``, and a ring flop fed from the core's sticky register
+       would be an unsynchronized crossing.
+     - minor
+     - The read term is one ``OAI22`` on the path into the update queue's entry
+       register, and no ring-domain spare is used.
+     - sign-off crossings and equivalence; ``make eco-spare-report`` (groups
+       used)
+   * - E7
+     - The bench may hold twelve runs and held eleven, so two new runs fail
+       the design check. The components and power digests are cheap evidence
+       that no cell moved and the grid is untouched.
+     - minor
+     - One new run, ``+test=counters``. The change's digests are reported
+       beside 2.1's, and the frozen check stays the judge.
+     - sign-off design check; ``make eco-masks``
+   * - F1
+     - The change's own equivalence run of the routed netlist against the
+       patched RTL came back undecided, with the two spare flops unpaired, so
+       the plan's claim that the change is proved did not yet stand.
+     - serious
+     - That run used the equivalence job of the placed netlist on a netlist
+       with the clock tree and was dropped. Sign-off's equivalence and RTL
+       checks pair the spare flops with ``u_live_counters.underflow`` and
+       ``u_config_regs.underflow`` unaided and pass, with no allow or inserted
+       entry.
+     - sign-off equiv and rtl of both configurations
+   * - F2
+     - The bench patch was a stand-in that changed no check, so the released
+       model's ``STATUS`` expectation (bit 6 read as 0) would fail any run
+       that underflows a count.
+     - serious
+     - The bench patch models [6] and adds ``+test=counters``; the released
+       ``ring`` run underflows a count and passes only with the patched model.
+     - ``make eco-bench``; sign-off bench and gate-level runs
+   * - F3
+     - The plan's count of the change list (26 pins off tie nets, seven outputs)
+       did not add up to its 47 lines.
+     - minor
+     - 20 inputs moved off tie nets (40 lines), the entry pin (2) and five
+       outputs (5); the flops' QN pins stay on their scan nets.
+     - specification
+   * - F4
+     - The tap table named the wrong driver of ``net13283``
+       (``rebuffer13583``, an INVx4) and of ``_048307_`` (an OR3x1), and
+       said every tap gains one load, while ``net6801`` and ``_048405_`` gain
+       two.
+     - minor
+     - Table corrected.
+     - specification
+   * - F5
+     - The hold figures of the two tap rows were the worst at each file's
+       write-data pins, not the paths through the taps, and the new wire from
+       the sticky register to the read term had no row.
+     - minor
+     - Every row is now the worst path through the pin named, with rows for the
+       new reset, clear and read branches.
+     - specification
+   * - F6
+     - The changed DEF no longer lists the five reused logic spares under the
+       supply nets of its NETS section, since the layout writer lists there only
+       cells under dont-touch; a net-level comparison counts VDD and VSS as
+       changed.
+     - minor
+     - No fix: the cells' supply pins stay on VDD and VSS through the special
+       nets' connection to every cell, and the power digest is unchanged. The
+       mask report names VDD and VSS among the nets whose pins changed.
+     - sign-off grid and LVS; ``make eco-masks``
+   * - F7
+     - The plan gave neither the change's configurations, limits, frozen table
+       and goals nor whether ``make signoff`` includes the change.
+     - minor
+     - The specification gives them, and ``make signoff`` runs the change's
+       sign-off after the release's.
+     - specification; ``make signoff``
+   * - F8
+     - The plan strung facts on semicolons and colons.
+     - minor
+     - Rephrased.
+     - specification
