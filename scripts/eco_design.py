@@ -11,7 +11,7 @@ import json
 import sys
 
 # Runs that the bench patch adds to the released list
-ADDED_RUNS = []
+ADDED_RUNS = ["+test=counters"]
 
 
 def patched_files(patch):
