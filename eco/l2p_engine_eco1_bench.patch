@@ -1,14 +1,104 @@
 --- a/tb/l2p_engine_tb.sv
 +++ b/tb/l2p_engine_tb.sv
-@@ -3033,6 +3033,320 @@
+@@ -2657,6 +2657,65 @@
+     end
+   endtask
+ 
++  // The copy takes the words in address order, one each ring cycle, so
++  // RUN_STATUS is valid again one ring cycle after COUNTER_DATA, or 31 before
++  // it when the refresh starts at RUN_STATUS. Each is read every fourth ring
++  // cycle here, so their first OK reads are -3 to +5 ring cycles apart, or
++  // -35 to -27.
++  localparam int ORDER_POLLS = 16;
++  localparam int ORDER_WRITES = 24;
++
++  function automatic bit refresh_in_order(int spread);
++    return (spread >= -3 && spread <= 5) || (spread >= -35 && spread <= -27);
++  endfunction
++
++  // One write, then reads of COUNTER_DATA and RUN_STATUS in turn in every
++  // packet slot; returns the ring cycles from the first OK read of
++  // COUNTER_DATA to that of RUN_STATUS.
++  task automatic refresh_order(output int spread);
++    logic [15:0] address = bound_register();
++    logic [31:0] value = random32();
++    logic [31:0] headers[$];
++    logic [31:0] values[$];
++    int idles[$];
++    logic [1:0] statuses[$];
++    logic [31:0] results[$];
++    longint edges[$];
++    int first[2] = '{-1, -1};
++    spread = 0;
++    headers = '{write_header(address)};
++    values = '{value};
++    idles = '{int'(random_range(0, 31))};
++    for (int i = 0; i < 2 * ORDER_POLLS; i++) begin
++      headers.push_back(read_header(i % 2 == 0 ? REG_COUNTER_DATA : REG_RUN_STATUS));
++      values.push_back(32'd0);
++      idles.push_back(i == 0 ? int'(random_range(0, 1)) : 0);
++    end
++    ring.spaced(headers, values, idles, statuses, results, edges);
++    if (statuses.size() != headers.size())
++      return;
++    if (statuses[0] != 2'd0) begin
++      fail($sformatf("write of %02h with no other write queued got status %0d", address, statuses[0]));
++      return;
++    end
++    foreach (worlds[w])
++      worlds[w].write_register(address, value);
++    for (int i = 1; i < headers.size(); i++) begin
++      int distance = int'(edges[i] - edges[0]);
++      judge_copy_read(address, headers[i][15:0], distance, statuses[i], results[i]);
++      if (first[(i - 1) % 2] < 0 && statuses[i] == 2'd0)
++        first[(i - 1) % 2] = distance;
++    end
++    if (first[0] < 0 || first[1] < 0) begin
++      fail($sformatf("COUNTER_DATA or RUN_STATUS not valid %0d ring cycles after a write of %02h", 4 * ORDER_POLLS, address));
++      return;
++    end
++    spread = first[1] - first[0];
++    if (!refresh_in_order(spread))
++      fail($sformatf("after a write of %02h, RUN_STATUS first read OK %0d ring cycles after COUNTER_DATA (%0d and %0d)",
++                     address, spread, first[0], first[1]));
++  endtask
++
+   task automatic test_ring();
+     logic [1:0] answer;
+     logic [31:0] data;
+@@ -2790,6 +2849,20 @@
+       progress($sformatf("first OK read of the written word at most %0d ring cycles after the write", worst));
+       progress($sformatf("first OK read, ring cycles (writes):%s", line));
+     end
++
++    progress("refresh order of COUNTER_DATA and RUN_STATUS after single writes");
++    begin
++      int counts[int];
++      string line = "";
++      for (int i = 0; i < ORDER_WRITES; i++) begin
++        int spread;
++        refresh_order(spread);
++        counts[spread] = counts.exists(spread) ? counts[spread] + 1 : 1;
++      end
++      foreach (counts[spread])
++        line = $sformatf("%s %0d (%0d)", line, spread, counts[spread]);
++      progress($sformatf("RUN_STATUS after COUNTER_DATA, ring cycles (writes):%s", line));
++    end
+     if (late_copy_reads != 0)
+       fail($sformatf("%0d reads got retry %0d or more ring cycles after an OK write, first: %s", late_copy_reads,
+                      COPY_BOUND, first_late_copy));
+@@ -3033,6 +3106,324 @@
    endtask
  
    //--------------------------------------------------------------------------
 +  // Counter saturation and STATUS [6]
 +
-+  // Shown counts, one in each register file, for the refresh read sweep
++  // Shown counts of the refresh read sweep, one in each register file
 +  localparam int SHOWN_INDEX = 300;
 +  localparam int REFRESH_PHASES = 16;
++
++  // A change reaches the ring's copy within 40 ring cycles, so STATUS is read
++  // this long after the last debit.
 +  localparam int CLEAR_SETTLE = 45;
 +
 +  logic [31:0] debit_pool[$];
@@ -55,7 +145,7 @@
 +    return make_entry(OUTSIDE + 28'(random_range(0, 60000)), 10'(random_range(0, 1024 - units)), units);
 +  endfunction
 +
-+  // One location moved from outside the window to a page of it, or back
++  // Move one location from outside the window onto a counted page
 +  task automatic credit_counter(input int index, input int units, input int tag);
 +    logic [31:0] lba = make_lba(tag, 20, 0);
 +    logic [46:0] entries[4];
@@ -67,6 +157,7 @@
 +    wait_idle();
 +  endtask
 +
++  // Move one location from a counted page out of the window
 +  task automatic debit_counter(input int index, input int units, input int tag);
 +    logic [31:0] lba = make_lba(tag, 21, 0);
 +    logic [46:0] entries[4];
@@ -321,7 +412,7 @@
    // Main
  
    initial begin
-@@ -3051,6 +3365,7 @@
+@@ -3051,6 +3442,7 @@
        "ring": test_ring();
        "flush": test_flush();
        "random": test_random();
