@@ -7,6 +7,7 @@ include flow/kit.mk
 include flow/handoff.mk
 include flow/eco.mk
 include flow/eco_reports.mk
+include flow/eco_variants.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
@@ -63,7 +64,7 @@ own-checks:
 	echo "own-checks: all passed"
 
 # Landing check, with the patched bench of release 2.2 on the patched RTL
-ci: check-grade mutants eco-bench check-cases check-cases-sim reset-x place check-floorplan equiv early
+ci: check-grade mutants eco-bench eco-variants check-cases check-cases-sim reset-x place check-floorplan equiv early
 	@echo "ci: all checks passed"
 
 clean:
