@@ -274,6 +274,30 @@ change uses them.
 At your level, keep ``spare_*`` out of any netlist clean-up that removes
 unloaded cells, and leave the block's metal as the abstract shows it.
 
+Release 2.2
+~~~~~~~~~~~
+
+Release 2.2 adds ``STATUS`` [6], count underflow, in seven spares of release
+2.1 (groups g04, g07 and g08), with no cell added, removed, resized or moved.
+Its base layers are 2.1's, so a chip that has 2.1's base layers takes 2.2 as new
+masks for M1 to M7 and V1 to V6 only; M8, M9, V7 to V9 and every layer below
+M1 are unchanged.
+The final DEF keeps 2.1's components and power digests, and the specification's
+section on release 2.2 lists the nets that were routed again.
+
+======================= =================================================== ===================================
+View                    Release 2.2                                         Against 2.1
+======================= =================================================== ===================================
+Abstract                ``views/eco1/l2p_engine.lef``                       equal but for its header
+Timing views            ``views/eco1/l2p_engine_SS.lib``, ``_TT``, ``_FF``  new figures, same pins
+GDS, netlist, SPEF, SDC ``build/eco1/views/`` (``make eco-views``)          new metal and connections
+======================= =================================================== ===================================
+
+Firmware written for 2.1 reads ``STATUS`` [6] as 0 there; from 2.2 a debit that
+stops a count at 0 sets it with [3], and ``CONTROL`` [1] clears both.
+``make eco-signoff`` rebuilds 2.1's database, applies the change and signs off
+2.2 at both grades.
+
 Timing views
 ~~~~~~~~~~~~
 
