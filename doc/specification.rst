@@ -918,11 +918,12 @@ Netlist change
 
 The change taps nets of 2.1's final netlist by name.
 Each tap was found by tracing the fan-in of a register's D pin, and its function
-was established by random simulation of that cone from the registers and macro
-outputs that bound it, with counts biased so that borrows and carries occur,
-against the RTL expression.
-The whole change is then proved by sign-off's equivalence against the
-resynthesized patched RTL.
+was matched to the RTL expression by a random simulation of that cone from the
+registers and macro outputs that bound it, with counts biased so that borrows
+and carries occur.
+That simulation was a working script and is not kept in the repository.
+The proof is sign-off's equivalence of the changed netlist with the
+resynthesized patched RTL, and its RTL check, which both pass.
 
 ============ ========================= =============================================================================== ==============
 Net          Driver                    RTL signal                                                                      Driver at (um)
