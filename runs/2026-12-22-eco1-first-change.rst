@@ -81,8 +81,19 @@ The taps ``_034107_``, ``_039549_`` and ``net13283`` reach M7, because their
 new wires run 30 to 40 um to their groups, and each net touched is routed
 whole.
 
+Layout, decks and gate-level runs
+---------------------------------
+
+Once the bench patch stood, ``--only placement,macros,grid,routing,antenna,power,ir,drc,lvs,rebuilt,gatesim``
+at the 3733 grade passed every check that applied: placement, macros, grid,
+routing, LVS, power, IR drop, DRC, the rebuilt views (4 items) and the
+gate-level runs (24 of 24, the twelve runs on the synthesized and the final
+netlist); antennas were not applicable.
+``make eco-view-compare`` agreed with the routed block within 1.0 ps of slack
+at both grades, as it did for 2.1.
+
 What was not run
 ----------------
 
-The bench, coverage, mutants, gate-level runs, power, IR drop, DRC and LVS of
-the change were left to the whole sign-off of the record run.
+The 3200 grade's timing was started and stopped, to leave the cores to the
+record run, which judges it.

@@ -386,6 +386,30 @@ Period is that of ``core_clk`` in the functional mode that the run timed.
      - 16,782.8
      - 11,070
      - ``2026-12-22-2.1-release.rst``
+   * - 2026-12-22
+     - release 2.2, the first layout of the metal-only change on the rebuilt 2.1 database: logic, timing at 1,070 ps, layout and decks checks and own checks passed
+     - 1,070
+     - change routed, sign-off checks by group (routed, SS)
+     - +32.8 (shift +295.4)
+     - 0
+     - +13.0 (FF)
+     - --
+     - 0
+     - --
+     - 11,070
+     - ``2026-12-22-eco1-first-change.rst``
+   * - 2026-12-22
+     - release 2.2, the bench patch on the patched RTL: twelve runs, four wrong builds, mutant 11
+     - 1,070 and 1,250
+     - RTL simulation
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``2026-12-22-eco1-bench.rst``, ``2026-12-22-eco1-variants.rst``, ``2026-12-22-eco1-mutant11.rst``
 
 The area of the first row is the cell area of a synthesis without clock gating
 and is not comparable with the later rows, which give the area figure of the
