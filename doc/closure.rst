@@ -16,6 +16,47 @@ integration notes tell you how to connect, clock and configure the block.
 Delivery
 --------
 
+Release 2.2 is release 2.1's base layers with new metal.
+It adds ``STATUS`` [6], count underflow, in seven spare cells of groups g04, g07
+and g08, by a change list applied to the final database that ``make`` rebuilds
+from 2.1's files, with no cell added, removed, resized or moved.
+The change reroutes 16 nets of 2.1 and adds five, on M1 to M7 and V1 to V6; the
+components and the grid are 2.1's, and sign-off's frozen check against 2.1's
+final DEF keeps the base layers, pins and outline.
+The figures of 2.2 come from the whole sign-off of commit f2ab55e in both
+configurations of the change, run from a clean clone beside the locked limits
+whose build folder started empty, with ``make eco-signoff SIGNOFF_FLAGS=--record``,
+which passed at both grades (``SIGNOFF PASS``) with every one of the project's
+own scripts on the changed layout (``runs/2026-12-22-eco1-record.rst``).
+Against 2.1:
+
+========================================== =========================== ===========================
+Figure                                     2.1 (d64cb92, record run)   2.2 (f2ab55e, record run)
+========================================== =========================== ===========================
+Setup at 1.070 ns, func, SS / TT / FF      +31.4 / +115.7 / +161.9 ps  +32.8 / +117.2 / +160.4 ps
+Setup at 1.25 ns, func, SS / TT / FF       +211.4 / +295.7 / +341.9 ps +212.8 / +297.2 / +340.4 ps
+Setup, shift, SS / TT / FF                 +295.4 / +537.2 / +672.7 ps +295.4 / +537.2 / +672.7 ps
+Hold, func, SS / TT / FF                   +35.1 / +20.7 / +13.0 ps    +35.1 / +20.7 / +13.0 ps
+Cells after synthesis / placed             51,960 / 61,042             51,950 / 61,042
+Utilization after routing                  56.5%                       56.5%
+Clock insertion / skew, own report, SS     286.5 / 64.9 ps             286.5 / 64.9 ps
+Port-register spread, SS                   34.3 ps                     34.4 ps
+Power on the workload, TT, 1.070 / 1.25 ns 63.16 / 54.35 mW            63.16 / 54.35 mW
+SLVT share                                 1.9%                        1.9%
+IR drop VDD / VSS, 1.070 ns                2.16% / 2.13%               2.16% / 2.13%
+IR drop VDD / VSS, 1.25 ns                 1.86% / 1.83%               1.86% / 1.83%
+Mutants, 3733 / 3200                       90.0% / 93.3%               93.3% / 93.3%
+========================================== =========================== ===========================
+
+The paths that the change touches keep at least +44.9 ps of setup at SS at
+1,070 ps and +45.2 ps of hold at FF (the specification's section on release
+2.2).
+The abstract of 2.2 equals 2.1's but for its header, and its timing views are
+committed in ``views/eco1/``; ``make eco-view-compare`` agreed with the routed
+block within 1.0 ps of slack at both grades, and ``make eco-check-views``
+passed at both.
+The rest of this note describes release 2.1, whose base layers 2.2 keeps.
+
 Release 2.1 is release 2.0 with spare cells in its base layers: 40 groups, 720
 cells, placed before global placement so that a later logic fix needs only
 new metal and via masks (see Spare cells below).
@@ -306,8 +347,9 @@ What the checks leave out or estimate
   bars of 85% and 70%: 27 of 30 of the full draw (28 of 30 at 1.25 ns) and 19
   of 20 of the control draw are caught. Mutants 2, 28 and 96 change logic that
   decides nothing, and mutant 11 is caught by the ``ring`` run at 1.25 ns and
-  not at 1.070 ns, for a reason not analyzed; the testbench's README gives
-  both.
+  not at 1.070 ns in 2.1; the testbench's README gives both. The patched bench
+  of 2.2 catches mutant 11 at both grades (run record "Mutant 11 at the 3733
+  grade"), so 28 of 30 are caught at each grade.
 - The scan chains follow the clock tree, so they no longer start and end
   beside the scan pins, and their links are 60.2 mm long against 29.6 mm when
   stitched by location (release 2.0: 58.4 mm).
