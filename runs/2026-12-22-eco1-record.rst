@@ -21,7 +21,7 @@ Placement and stitching            1:29     Change list applied and routed     1
 Clock tree                         5:28     Change's views                     2:27
 Routing                            2:04     Patched copies, resynthesis        1:56
 Routed-block hold repair           6:42     Sign-off, 3733 grade               41:38
-Own scripts                        9:20  Sign-off, 3200 grade               43:45
+Own scripts                        9:20     Sign-off, 3200 grade               43:45
 ================================== ======== ================================== ========
 
 The start's digests equal 2.1's, and the change's final DEF equals the one of
