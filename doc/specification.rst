@@ -1029,8 +1029,11 @@ Build and checks
 starts the change only if the final DEF's digests equal
 ``views/layout_digest.txt``.
 ``make eco-change`` applies the change list to a copy, takes the wires off the
-touched nets, routes them incrementally with the rest of the routing kept, and
+touched nets, routes each of them whole with the rest of the routing kept, and
 writes the final database, DEF, netlist and GDS as the released flow does.
+Because a touched net is routed whole, the taps that lie 30 to 40 um from their
+group take new wires up to M7, and the change alters M1 to M7 and V1 to V6, 13
+of the 20 layers; M8, M9 and V7 to V9 keep 2.1's shapes.
 The routed-block hold stage does not run, and nothing adds, removes, resizes or
 moves a cell.
 ``make eco-views`` writes the change's hand-off views into a folder of their own,
