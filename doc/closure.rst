@@ -55,6 +55,10 @@ The abstract of 2.2 equals 2.1's but for its header, and its timing views are
 committed in ``views/eco1/``; ``make eco-view-compare`` agreed with the routed
 block within 1.0 ps of slack at both grades, and ``make eco-check-views``
 passed at both.
+Its release commit is 7fe8a87, whose release run passed at both grades under
+the release bars from a clean clone whose build folder started empty
+(``SIGNOFF PASS``, 31 checks each, every own script passed, the same final DEF
+as the record build; ``runs/2026-12-22-2.2-release.rst``).
 The rest of this note describes release 2.1, whose base layers 2.2 keeps.
 
 Release 2.1 is release 2.0 with spare cells in its base layers: 40 groups, 720
