@@ -434,6 +434,18 @@ Period is that of ``core_clk`` in the functional mode that the run timed.
      - --
      - 11,070
      - ``2026-12-22-2.2-release.rst``
+   * - 2026-12-22
+     - release run of 2.2 repeated on a new machine on 3dbf9a1 from an empty build folder, SIGNOFF PASS at both grades under the release bars, the same final DEF
+     - 1,070 and 1,250
+     - change routed, GDS and sign-off (routed, SS)
+     - +32.8 at 1,070, +212.8 at 1,250
+     - 0
+     - +13.0 (FF)
+     - --
+     - 0
+     - --
+     - 11,070
+     - ``2026-12-22-2.2-release-rerun.rst``
 
 The area of the first row is the cell area of a synthesis without clock gating
 and is not comparable with the later rows, which give the area figure of the
