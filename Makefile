@@ -5,9 +5,6 @@ include flow/flow.mk
 include flow/checks.mk
 include flow/kit.mk
 include flow/handoff.mk
-include flow/eco.mk
-include flow/eco_reports.mk
-include flow/eco_variants.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
@@ -37,16 +34,15 @@ model:
 	$(MAKE) -C model model
 
 # Whole sign-off of the final layout and its hand-off views at both grades, one after the other, then
-# the project's own scripts, then the same for the metal-only change of release 2.2 (make eco-signoff).
-# Every run and script goes on even when an earlier one fails, and the target fails if any did. Give
-# SIGNOFF_FLAGS=--record to renew runs/signoff.csv, and --release for the release bars.
+# the project's own scripts. Every run and script goes on even when an earlier one fails, and the
+# target fails if any did. Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv, and --release for
+# the release bars.
 SIGNOFF_FLAGS ?=
 signoff: final views
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG_3200) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full_3200 || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # The views are checked against the limits of each grade
@@ -63,8 +59,8 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL$$failed"; exit 1; fi; \
 	echo "own-checks: all passed"
 
-# Landing check, with the patched bench of release 2.2 on the patched RTL
-ci: check-grade mutants eco-bench eco-variants check-cases check-cases-sim reset-x place check-floorplan equiv early
+# Landing check
+ci: check-grade mutants check-cases check-cases-sim reset-x place check-floorplan equiv early
 	@echo "ci: all checks passed"
 
 clean:

@@ -78,7 +78,8 @@
       "+test=ring",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=counters"
     ],
     "timescale": "1ns/1ps"
   },

@@ -40,6 +40,7 @@ module l2p_config_regs
     input  logic              counter_done,
     input  logic [15:0]       counter_rdata,
     input  logic              counter_saturated,
+    input  logic              counter_underflow,
 
     // Journal
     input  logic [15:0]       journal_write,
@@ -94,6 +95,7 @@ module l2p_config_regs
     logic [7:0][27:0] run_start_word;
     logic [7:0][15:0] run_pages_word;
     logic             saturated;
+    logic             underflow;
     logic [2:0]       flush_state;
 
     // Take one ring write at a time
@@ -234,6 +236,17 @@ module l2p_config_regs
         end
     end
 
+    // Underflow beside saturated, with its clear and its priority
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            underflow <= 1'b0;
+        end else if (counter_underflow) begin
+            underflow <= 1'b1;
+        end else if (write_new && reg_wr_addr == CONTROL_WORD && reg_wr_data[1]) begin
+            underflow <= 1'b0;
+        end
+    end
+
     // Flush sequence
     logic drained;
 
@@ -291,7 +304,7 @@ module l2p_config_regs
     logic [31:0] status_word;
     logic [31:0] run_status_word;
 
-    assign status_word = {26'd0, journal_empty || change_hold, journal_full, saturated, sticky_error,
+    assign status_word = {25'd0, underflow, journal_empty || change_hold, journal_full, saturated, sticky_error,
                           change_hold, clearing || !core_ready};
     assign run_status_word = {16'd0, page_open, run_given};
 

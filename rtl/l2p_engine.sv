@@ -230,6 +230,7 @@ module l2p_engine
     logic         counter_done;
     logic [15:0]  counter_rdata;
     logic         counter_saturated;
+    logic         counter_underflow;
 
     l2p_live_counters u_live_counters (
         .clk            (core_clk),
@@ -251,7 +252,8 @@ module l2p_engine
         .ring_wdata     (counter_wdata),
         .ring_done      (counter_done),
         .ring_rdata     (counter_rdata),
-        .saturated      (counter_saturated)
+        .saturated      (counter_saturated),
+        .underflow      (counter_underflow)
     );
 
     // Journal
@@ -336,6 +338,7 @@ module l2p_engine
         .counter_done       (counter_done),
         .counter_rdata      (counter_rdata),
         .counter_saturated  (counter_saturated),
+        .counter_underflow  (counter_underflow),
         .journal_write      (journal_write),
         .journal_full       (journal_full),
         .journal_empty      (journal_empty),

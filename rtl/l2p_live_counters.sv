@@ -22,7 +22,8 @@ module l2p_live_counters (
     input  logic [15:0] ring_wdata,
     output logic        ring_done,
     output logic [15:0] ring_rdata,
-    output logic        saturated
+    output logic        saturated,
+    output logic        underflow
 );
 
     localparam int DEPTH = 16;
@@ -101,6 +102,7 @@ module l2p_live_counters (
     logic [16:0] sum [2];
     logic [15:0] new_count [2];
     logic [1:0]  new_saturated;
+    logic [1:0]  new_underflow;
     logic [63:0] merged_word [2];
     logic [63:0] lane_mask [2];
     logic [1:0]  write_enable;
@@ -241,12 +243,14 @@ module l2p_live_counters (
         always_comb begin
             sum[f] = '0;
             new_saturated[f] = 1'b0;
+            new_underflow[f] = 1'b0;
             new_count[f] = old_count[f];
             if (modify_kind[f] == KIND_SET) begin
                 new_count[f] = modify_value[f];
             end else if (modify_kind[f] == KIND_ADD && modify_op[f].debit) begin
                 sum[f] = {1'b0, old_count[f]} - {8'd0, modify_op[f].amount};
                 new_saturated[f] = sum[f][16];
+                new_underflow[f] = sum[f][16];
                 new_count[f] = sum[f][16] ? 16'd0 : sum[f][15:0];
             end else if (modify_kind[f] == KIND_ADD) begin
                 sum[f] = {1'b0, old_count[f]} + {8'd0, modify_op[f].amount};
@@ -347,6 +351,15 @@ module l2p_live_counters (
             saturated <= 1'b0;
         end else begin
             saturated <= |(modify_valid & new_saturated);
+        end
+    end
+
+    // Debits that stopped at 0, on the edge of saturated
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            underflow <= 1'b0;
+        end else begin
+            underflow <= |(modify_valid & new_underflow);
         end
     end
 
