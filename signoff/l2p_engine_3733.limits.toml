@@ -104,3 +104,8 @@ max = 2.0
 [[goal]]
 figure = "die_area_um2"
 max = 36016
+
+# power on the sustained workload at TT, release 3.0: 10% below release 2.2's 63.16 mW
+[[goal]]
+figure = "power_mw"
+max = 56.8
