@@ -174,9 +174,10 @@ After each core reset, configure a copy in this order:
 7. Read back what you wrote. An OK read shows that the core has applied the
    write.
 
-A register takes effect for requests accepted after the write was applied, so
-finish these steps before the compressor, the host command unit and garbage
-collection send requests.
+A register takes effect for requests accepted after the write was applied, and
+a request accepted earlier that still waits in its port register may see either
+value, so finish these steps before the compressor, the host command unit and
+garbage collection send requests.
 
 Running
 ~~~~~~~

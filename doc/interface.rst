@@ -152,7 +152,9 @@ Map entry
 ~~~~~~~~~
 
 The map entry is 47 bits wide. In DRAM and in the cache it is the low part of a
-64-bit word whose upper 17 bits are written as zero and ignored when read.
+64-bit word whose upper 17 bits are ignored when read.
+The block writes them as zero in an entry that it changes, and writes the other
+entries of a segment back as it read them.
 
 =========== ======= =============================================================
 Bits        Field   Meaning
@@ -165,6 +167,10 @@ Bits        Field   Meaning
 
 A block spills into page + 1 when offset + size + 1 is more than 1,024.
 Its first part then has 1,024 - offset units and its second part the rest.
+
+Page numbers count modulo 2\ :sup:`28` in a run, a spill and the counter
+window alike, so page 0 follows page 2\ :sup:`28` - 1.
+Every DRAM address that the block forms is taken modulo 2\ :sup:`40`.
 
 Status codes
 ~~~~~~~~~~~~
@@ -218,7 +224,12 @@ When the older request misses, the younger one waits for it, and with nothing
 else contending its response valid is first sampled high at most eight rising
 edges after the older request's.
 Commits and relocations together enter the pipeline at most once in any two
-cycles; with hits and no contention they sustain that rate.
+cycles, and with hits and no contention they sustain that rate.
+A commit or relocation that hits and enters the pipeline at once answers after
+five rising edges, like a lookup.
+When they are offered every cycle, each waits in its port register for the
+two-cycle spacing, and its response valid is first sampled high seven rising
+edges after its acceptance.
 A miss adds the DRAM read latency and about ten cycles.
 
 A response waits in the block while its ready is low.
@@ -259,9 +270,9 @@ and f its fill point:
 
 A stream with no open page takes its next run at the commit that needs it, not
 before.
-A run is given by a write of ``RUN_PAGES``\ n, which latches it together with
-the value of ``RUN_START``\ n at that moment; a later write of ``RUN_PAGES``\ n
-before the run is taken replaces it.
+A run is given by a write of a value other than 0 to ``RUN_PAGES``\ n, which
+latches it together with the value of ``RUN_START``\ n at that moment.
+A later such write before the run is taken replaces it.
 
 Page p also closes when f reaches exactly 1,024, and when its 32nd header
 record is written.
@@ -277,8 +288,10 @@ Every other commit is given a location and writes a header record for its page
 When its status is done, it has also written the map entry, moved the live-byte
 counters and written a journal record.
 
-The old map entry's pages are debited by its length, split as for a spill, and
-the new location's pages credited.
+The old map entry's pages are debited first, by its length split as for a
+spill, and then the new location's pages are credited.
+A page that counts 40 units and is debited 100 and credited 50 by one commit
+therefore ends at 50.
 Nothing is debited when the old entry is not valid.
 A relocation does the same with the expected and new locations.
 A rejected relocation changes no counter.
@@ -321,7 +334,8 @@ Reads use IDs 0 to ``INFLIGHT_ENTRIES`` - 1, and at most one read is
 outstanding with each ID.
 Writes use IDs 0 to 7, and at most one write is outstanding with each ID, so
 responses may come back in any order.
-The block never sends a write's data before its address.
+The block presents a write's data beat in the same cycle as its address, never
+earlier, and the interconnect may take the beat first.
 The block never reads a segment while a write of that segment is outstanding.
 
 Map segments
@@ -340,8 +354,7 @@ Header records
 ~~~~~~~~~~~~~~
 
 Each page has 32 header slots of 64 bits in DRAM at ``HEADER_BASE`` + page x 256
-+ slot x 8 (the page number is taken modulo 2\ :sup:`32`, and the sum modulo
-2\ :sup:`40`).
++ slot x 8.
 Slot k holds the k-th block that starts in the page.
 
 =========== ===========================================================
@@ -379,15 +392,20 @@ Bits        Field
 The offset and size of a commit are in its page's header record.
 The block writes a beat only when it holds four records, or at a flush, which
 pads the last beat with zero records.
-After a beat is written with an OKAY response, ``JOURNAL_WRITE`` moves past it,
-and beats complete in order.
+Beats may be written out of order, and ``JOURNAL_WRITE`` moves past a beat only
+when it and every earlier beat have had an OKAY response.
 A beat is sent only while beats sent + 1 differs from ``JOURNAL_READ`` modulo
 ``JOURNAL_BEATS``, counting the beats sent but not yet answered, so the buffer
 never overflows.
-Meanwhile the block holds further records, up to 128 in its own memory and four
-in a register.
+Meanwhile the block holds further records, up to 128 in its own memory, four in
+a register and a beat of four waiting to be sent.
 Every commit and relocation reserves room for its record when it enters the
-pipeline, and while there is no room they are not accepted.
+pipeline.
+Without room, it waits in its port register, and the port stops accepting once
+that register is full.
+With ``JOURNAL_READ`` left in place, a journal that starts empty takes the
+records of 4 x (``JOURNAL_BEATS`` - 1) + 136 commits and relocations before the
+next one waits.
 Firmware moves ``JOURNAL_READ`` on as it consumes beats.
 
 Errors
@@ -407,6 +425,7 @@ nothing, lookups go on, and a lookup that misses ends with AXI error when its
 segment is the one whose write failed or when it would have to evict a changed
 segment.
 Only a core reset clears the sticky error.
+A flush runs and ends while it is set, and leaves it set.
 
 Register ring (west edge)
 -------------------------
@@ -496,17 +515,23 @@ Address Name                Access Reset      Fields
 0x0E    ``COUNTER_DATA``    RW     0          [15:0] live 16-byte units of page COUNTER_WINDOW + COUNTER_INDEX
 0x0F    ``RUN_STATUS``      RO     0          [7:0] next run given and not yet taken, [15:8] stream has an open page
 0x10+2n ``RUN_START``\ n    RW     0          [27:0] first page of stream n's next run
-0x11+2n ``RUN_PAGES``\ n    RW     0          [15:0] pages in the run; a write of a value other than 0 gives the run
+0x11+2n ``RUN_PAGES``\ n    RW     0          [15:0] pages in the run. A write of a value other than 0 gives the run, and a write of 0 gives none
 ======= =================== ====== ========== ==================================================================================================================================
 
 n is 0 to 7, so the map ends at 0x1F.
 A write of ``RUN_PAGES`` while bit n of ``RUN_STATUS`` [7:0] is set replaces
-the run that has not been taken.
+the run that has not been taken, unless the value written is 0, which leaves it
+in place.
+``RUN_START``\ n and ``RUN_PAGES``\ n keep the values written when the stream
+takes the run, so only ``RUN_STATUS`` shows whether the run still waits.
 A read of ``CONTROL`` returns zero.
 Configuration registers take effect for requests accepted after the write has
-been applied; change ``MAP_BASE``, ``HEADER_BASE``, ``JOURNAL_BASE`` and
-``JOURNAL_BEATS`` only while the ports are idle and nothing is dirty, for
-instance after a flush.
+been applied.
+A request is range-checked, and a commit given its location, when it leaves its
+port register, so a request accepted before the write that still waits there
+may see either value.
+Change ``MAP_BASE``, ``HEADER_BASE``, ``JOURNAL_BASE`` and ``JOURNAL_BEATS``
+only while the ports are idle and nothing is dirty, for instance after a flush.
 
 Live-byte counters
 ~~~~~~~~~~~~~~~~~~
@@ -540,7 +565,7 @@ moment the write is queued.
 While the flush runs, commits and relocations are not accepted and lookups go
 on.
 The flush first waits until every commit and relocation already accepted has
-its response.
+taken effect and queued its response, taken or not.
 It then writes back every changed segment, closes every open page and writes
 the last header group of each page that has records, and writes out the
 journal, padding its last beat.

@@ -187,7 +187,7 @@ Live-byte counters
 Two register files (``fakeregfile_128x64``) hold the counters of the even and
 of the odd pages of the window, four 16-bit counters to a word.
 A commit sends at most one debit and one credit to each file, since the two
-pages of a spill are consecutive.
+pages of a spill are consecutive, and its debits go ahead of its credits.
 Each file runs one read-modify-write a cycle: read, then add with saturation and
 write under the lane mask in the next cycle.
 A result that has not been written yet is forwarded to the next update of the
