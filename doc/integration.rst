@@ -106,8 +106,8 @@ reset.
 Use ``core_rst_n`` alone only while the interconnect keeps answering, because
 the block then waits for the responses of every outstanding transaction before
 it resets its core.
-Keep ``core_rst_n`` low for at least 4,100 core cycles in that case, so that the
-quiesce can end within its limit while the reset is still asserted.
+Once ``core_rst_n`` has been low for four edges, the quiesce and the core reset
+run to their end however soon it rises.
 
 AXI
 ---

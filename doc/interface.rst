@@ -50,8 +50,8 @@ rising edge where both are high, valid must not drop and the data must not
 change until the transfer happens, and ready may change at any time.
 The block raises a response valid without waiting for the response ready, so
 you may hold a response ready low until you see the valid.
-A port's ready is low while the core is in reset, while it clears its memories
-after a reset, and while the table of requests in flight is full.
+A port's ready is low through a core reset and the clearing after it (see
+Resets), and while the table of requests in flight is full.
 
 Commit port (east edge)
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -576,10 +576,10 @@ Resets
 ------
 
 A core reset alone (``core_rst_n`` low, ``axi_rst_n`` high) first quiesces the
-AXI manager: the ports drop ready, no new address is sent, a valid already
-raised stays high with its payload unchanged until it is taken, a write whose
-address has been sent and whose data beat has not been presented gets a beat
-with all strobes zero, and the responses of every outstanding ID are taken.
+AXI manager: no new address is sent, a valid already raised stays high with
+its payload unchanged until it is taken, a write whose address has been sent
+and whose data beat has not been presented gets a beat with all strobes zero,
+and the responses of every outstanding ID are taken.
 The rest of the core is then reset, or after 4,096 cycles (4.38 us at the 3733
 grade, 5.12 us at the 3200 grade) if responses stop coming; the block then takes it that the interconnect was reset too, and a
 response that comes later is not expected.
@@ -590,6 +590,9 @@ It returns the registers, the streams, the journal pointers and the counters to
 their reset values.
 After the reset ends, the block clears its counters, which takes about 130
 cycles, and only then raises the ready of its request ports.
+Every port's ready is low from the third ``core_clk`` edge after ``core_rst_n``
+falls until that clearing is over, whether the quiesce ends by the responses or
+by its limit.
 Firmware issues a flush before a core reset when it can, and rebuilds the
 counters through ``COUNTER_DATA`` afterwards.
 
@@ -597,8 +600,8 @@ A reset with ``axi_rst_n`` low does the same without the quiesce, since the
 interconnect has forgotten every transaction.
 
 Hold each reset low for at least four edges of its clock.
-Once a quiesce has started, the core reset follows it even if ``core_rst_n``
-rises before the quiesce ends.
+Once ``core_rst_n`` has been low that long, the quiesce runs to its end and the
+core reset follows, however soon ``core_rst_n`` rises.
 
 While the core is in reset or clearing, every ring write gets retry and every
 word of the ring's copy is not valid; they become valid once the core has sent

@@ -262,6 +262,12 @@ as soon as the interconnect is reset.
 A reset from ``core_rst_n`` alone reaches the rest of the core only after the
 AXI manager has quiesced, as the interface document describes under Resets, or
 after 4,096 cycles.
+The request is kept from the cycle in which the synchronized ``core_rst_n`` is
+seen low until the core reset has been applied, so a pulse shorter than the
+quiesce still resets the core.
+The port readies are held low from the start of the quiesce until the clearing
+after the reset is over, including the cycle in which the quiesce ends and the
+core reset begins.
 A reset from ``axi_rst_n`` skips the quiesce.
 
 The reset synchronizers are built from ``DFFASRHQNx1``, the kit's flip-flop with
