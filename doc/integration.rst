@@ -169,7 +169,7 @@ After each core reset, configure a copy in this order:
 3. Write ``LBA_COUNT`` with the number of LBAs that the copy serves.
 4. Write ``COUNTER_WINDOW`` with the first page to be counted.
 5. Write ``JOURNAL_BASE_LO`` and ``_HI`` and ``JOURNAL_BEATS`` for the journal
-   buffer. ``JOURNAL_READ`` and ``JOURNAL_WRITE`` are both zero after reset.
+   buffer. These writes set ``JOURNAL_READ`` and ``JOURNAL_WRITE`` to zero.
 6. For each stream n, write ``RUN_START``\ n and then ``RUN_PAGES``\ n.
 7. Read back what you wrote. An OK read shows that the core has applied the
    write.

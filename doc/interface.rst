@@ -349,6 +349,9 @@ bytes 8 x lba[1:0] to 8 x lba[1:0] + 7, little-endian.
 A segment is read when a request misses the cache, and written back, with all
 strobes set, when a changed segment leaves the cache or at a flush.
 Firmware fills the table before use; a table of zeros maps nothing.
+A write of ``MAP_BASE_LO`` or ``MAP_BASE_HI`` makes every segment in the cache
+not valid and writes none back, so the next request of each segment reads it
+from the new table.
 
 Header records
 ~~~~~~~~~~~~~~
@@ -407,6 +410,9 @@ With ``JOURNAL_READ`` left in place, a journal that starts empty takes the
 records of 4 x (``JOURNAL_BEATS`` - 1) + 136 commits and relocations before the
 next one waits.
 Firmware moves ``JOURNAL_READ`` on as it consumes beats.
+A write of ``JOURNAL_BEATS``, ``JOURNAL_BASE_LO`` or ``JOURNAL_BASE_HI`` sets
+``JOURNAL_WRITE`` and ``JOURNAL_READ`` to 0, so the buffer of the new size and
+place is written from its first beat.
 
 Errors
 ~~~~~~
@@ -483,6 +489,8 @@ and changes nothing; so does a read of an address not in the map.
 When a write is queued, the word written and the words ``STATUS``,
 ``RUN_STATUS`` and ``COUNTER_DATA`` become not valid until the core has applied
 that write and sent their values again.
+A write of ``JOURNAL_BEATS``, ``JOURNAL_BASE_LO`` or ``JOURNAL_BASE_HI`` makes
+``JOURNAL_WRITE`` and ``JOURNAL_READ`` not valid as well.
 A read after an OK write therefore never shows a value from before the write:
 it gets retry until the new value is there.
 While the core runs and no other write is queued, a read of the written word,
@@ -531,7 +539,11 @@ A request is range-checked, and a commit given its location, when it leaves its
 port register, so a request accepted before the write that still waits there
 may see either value.
 Change ``MAP_BASE``, ``HEADER_BASE``, ``JOURNAL_BASE`` and ``JOURNAL_BEATS``
-only while the ports are idle and nothing is dirty, for instance after a flush.
+only while the ports are idle and nothing is dirty, for instance after a flush,
+so that no request waits across the write.
+A write of ``MAP_BASE_LO`` or ``MAP_BASE_HI`` empties the map cache, and a write
+of ``JOURNAL_BEATS``, ``JOURNAL_BASE_LO`` or ``JOURNAL_BASE_HI`` sets
+``JOURNAL_WRITE`` and ``JOURNAL_READ`` to 0.
 
 Live-byte counters
 ~~~~~~~~~~~~~~~~~~

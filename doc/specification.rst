@@ -70,6 +70,9 @@ A commit that hits marks its set dirty without a tag write, and a reset clears
 them at once.
 They are read in M0 from the same address register as the SRAMs, not in I1,
 because a W write in the same cycle as I1 would otherwise be missed.
+A write of ``MAP_BASE_LO`` or ``MAP_BASE_HI`` clears every valid bit, like a reset,
+and writes nothing back, since ``MAP_BASE`` may change only while no set is
+dirty.
 
 All four banks are read in M0 with the same row, and M1 selects the bank by set
 bits [1:0].
@@ -201,6 +204,9 @@ A full group goes to the AXI manager directly when the journal RAM
 (``fakeram7_128x64``) is empty, and into the RAM otherwise.
 Commits and relocations are held at the ports when the RAM cannot take another
 group.
+A write of ``JOURNAL_BEATS``, ``JOURNAL_BASE_LO`` or ``JOURNAL_BASE_HI`` sets the
+beat pointers and ``JOURNAL_READ`` to 0, so every beat is written inside the
+buffer of the new size.
 
 AXI manager
 ~~~~~~~~~~~
