@@ -478,7 +478,8 @@ A read is answered from a copy of the registers kept in the ring domain.
 Each word of the copy is valid or not.
 A read of a word that is not valid gets status retry.
 The core sends the 32 words to the copy in turn, one word each ring cycle, so a
-value that changes in the core is in the copy within 40 ring cycles.
+value that changes in the core is in the copy within 40 ring cycles, whether or
+not writes are queued.
 
 A write gets status OK when it has been queued for the core, which applies it
 within about ten ring cycles.
@@ -491,11 +492,12 @@ When a write is queued, the word written and the words ``STATUS``,
 that write and sent their values again.
 A write of ``JOURNAL_BEATS``, ``JOURNAL_BASE_LO`` or ``JOURNAL_BASE_HI`` makes
 ``JOURNAL_WRITE`` and ``JOURNAL_READ`` not valid as well.
+A write leaves the validity of every other word as it is.
 A read after an OK write therefore never shows a value from before the write:
 it gets retry until the new value is there.
-While the core runs and no other write is queued, a read of the written word,
-or of ``STATUS``, ``RUN_STATUS`` or ``COUNTER_DATA``, whose header is sampled at
-``ring_in`` 42 or more ring cycles after the write's header gets status OK.
+While the core runs and no other write is queued, a read of a word that the
+write made not valid, whose header is sampled at ``ring_in`` 42 or more ring
+cycles after the write's header, gets status OK.
 
 Registers
 ~~~~~~~~~

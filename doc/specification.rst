@@ -229,10 +229,24 @@ registers with a valid bit for each word, and the write side of an
 asynchronous FIFO of four writes with Gray-coded pointers.
 The core sends every register word in turn through a second FIFO, with the
 number of writes that it has applied.
-The ring side marks a word valid only when that number equals the number of
-writes that it has queued.
-A reset of either domain clears both sides of both FIFOs and both counts, since
-each side also takes the other's reset through a synchronizer.
+A queued write makes not valid only the words that it can change, which are the
+word written, ``STATUS``, ``RUN_STATUS`` and ``COUNTER_DATA``, and also
+``JOURNAL_WRITE`` and ``JOURNAL_READ`` for a write of the journal's size or
+base.
+The ring side marks such a word valid again only when the number that comes
+with it equals the number of writes that it has queued.
+Updates of the other words are taken as they come, so writes do not delay them.
+A reset of either domain clears the pointers of both FIFOs and both counts,
+since each side also takes the other's reset through a synchronizer.
+
+No asynchronously asserted reset reaches the write enable of storage that the
+reset does not clear, such as the FIFO words.
+The ring-to-core FIFO's words and write pointer take their enable from a copy of
+the ring hold that changes on a ``ring_clk`` edge, and the core-to-ring FIFO's
+from a copy of the core side's hold that changes on a ``core_clk`` edge.
+If a ring reset asserted near the edge that queues a write reached the enable
+directly, the pointer could advance over a word that mixes two writes, and the
+core would apply a write that firmware never sent.
 
 Flush
 ~~~~~
