@@ -241,6 +241,16 @@ A request of another port waits for it only when it shares an LBA with a waiting
 request of that port, or when it needs the same cache set as a lookup whose fill
 has returned while its response queue was full.
 
+A request that waits in its port register for an older request of its LBA in
+another port does not hold back the younger requests of its own port.
+A younger request in the same port register may go first when its LBA differs
+from every older waiting request of its port and, for a commit, its stream
+differs as well.
+Requests of one port to one LBA keep their order.
+So while a lookup waits for a commit of its LBA that is held (response queue
+full, or journal full), lookups of other LBAs are answered at hit latency, and
+the same holds for every pair of ports.
+
 The sustained rates above assume that the DRAM answers a read within 40 cycles
 and a write (address to response) within 24 cycles, which is 42.8 ns and
 25.7 ns at the LPDDR4X-3733 grade (1.070 ns) and 50 ns and 30 ns at the 3200
@@ -406,6 +416,7 @@ Every commit and relocation reserves room for its record when it enters the
 pipeline.
 Without room, it waits in its port register, and the port stops accepting once
 that register is full.
+Lookups of other LBAs go on meanwhile.
 With ``JOURNAL_READ`` left in place, a journal that starts empty takes the
 records of 4 x (``JOURNAL_BEATS`` - 1) + 136 commits and relocations before the
 next one waits.

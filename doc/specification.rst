@@ -136,6 +136,11 @@ The port registers keep the order in which requests were accepted.
 A request in a port register issues only when no older request of the same LBA
 waits in another port register, so acceptance order holds across ports even
 while one port is held.
+Such a request does not hold back its own port.
+The younger request in the same port register may issue first when its LBA
+differs from every older waiting request of its port and, for a commit, its
+stream differs as well, so that commits of one stream still get their
+locations in acceptance order.
 
 Replays take the I1 slot ahead of new requests, one a cycle, oldest first by an
 age matrix over the entries, so no parked request can be passed for ever.
