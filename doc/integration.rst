@@ -148,7 +148,8 @@ A response's status is OK, retry or no such register.
 On retry, send the same packet again.
 A write answered with retry was not queued and changed nothing.
 A read answered with retry found its word not valid, which happens after a
-write to it, after either reset and while the core is in reset.
+write that can change the word, after either reset and while the core is in
+reset.
 The core applies a queued write within about ten ring cycles, so wait at least
 that long before you send the packet again.
 An OK answer to a read after a write always shows the written value or a later
