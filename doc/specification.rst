@@ -70,9 +70,9 @@ A commit that hits marks its set dirty without a tag write, and a reset clears
 them at once.
 They are read in M0 from the same address register as the SRAMs, not in I1,
 because a W write in the same cycle as I1 would otherwise be missed.
-A write of ``MAP_BASE_LO`` or ``MAP_BASE_HI`` clears every valid bit, like a reset,
-and writes nothing back, since ``MAP_BASE`` may change only while no set is
-dirty.
+A write of ``MAP_BASE_LO`` or ``MAP_BASE_HI`` clears every valid bit, like a
+reset, and writes nothing back, since ``MAP_BASE`` may change only while no set
+is dirty.
 
 All four banks are read in M0 with the same row, and M1 selects the bank by set
 bits [1:0].
@@ -136,7 +136,7 @@ The port registers keep the order in which requests were accepted.
 A request in a port register issues only when no older request of the same LBA
 waits in another port register, so acceptance order holds across ports even
 while one port is held.
-Such a request does not hold back its own port.
+A request held this way does not hold back its own port.
 The younger request in the same port register may issue first when its LBA
 differs from every older waiting request of its port and, for a commit, its
 stream differs as well, so that commits of one stream still get their
