@@ -192,6 +192,9 @@ Read ``JOURNAL_WRITE``, consume the beats up to it, skip the padding records
 (kind 0), and write ``JOURNAL_READ``.
 When the buffer is full, commits and relocations stop at their ports
 (``STATUS`` [4] and [5]) until you move ``JOURNAL_READ`` on.
+To move or resize the buffer, stop the requests and flush as for a core reset
+(steps 1 to 3 below), and only then write ``JOURNAL_BASE`` or
+``JOURNAL_BEATS``, because those writes set both pointers to zero.
 
 Read a page's live byte count by writing its index in the window to
 ``COUNTER_INDEX`` and reading ``COUNTER_DATA``.
