@@ -106,8 +106,8 @@ reset.
 Use ``core_rst_n`` alone only while the interconnect keeps answering, because
 the block then waits for the responses of every outstanding transaction before
 it resets its core.
-Keep ``core_rst_n`` low for at least 4,100 core cycles in that case, so that the
-quiesce can end within its limit while the reset is still asserted.
+Once ``core_rst_n`` has been low for four edges, the quiesce and the core reset
+run to their end however soon it rises.
 
 AXI
 ---
@@ -148,7 +148,8 @@ A response's status is OK, retry or no such register.
 On retry, send the same packet again.
 A write answered with retry was not queued and changed nothing.
 A read answered with retry found its word not valid, which happens after a
-write to it, after either reset and while the core is in reset.
+write that can change the word, after either reset and while the core is in
+reset.
 The core applies a queued write within about ten ring cycles, so wait at least
 that long before you send the packet again.
 An OK answer to a read after a write always shows the written value or a later
@@ -169,14 +170,15 @@ After each core reset, configure a copy in this order:
 3. Write ``LBA_COUNT`` with the number of LBAs that the copy serves.
 4. Write ``COUNTER_WINDOW`` with the first page to be counted.
 5. Write ``JOURNAL_BASE_LO`` and ``_HI`` and ``JOURNAL_BEATS`` for the journal
-   buffer. ``JOURNAL_READ`` and ``JOURNAL_WRITE`` are both zero after reset.
+   buffer. These writes set ``JOURNAL_READ`` and ``JOURNAL_WRITE`` to zero.
 6. For each stream n, write ``RUN_START``\ n and then ``RUN_PAGES``\ n.
 7. Read back what you wrote. An OK read shows that the core has applied the
    write.
 
-A register takes effect for requests accepted after the write was applied, so
-finish these steps before the compressor, the host command unit and garbage
-collection send requests.
+A register takes effect for requests accepted after the write was applied, and
+a request accepted earlier that still waits in its port register may see either
+value, so finish these steps before the compressor, the host command unit and
+garbage collection send requests.
 
 Running
 ~~~~~~~
@@ -190,6 +192,9 @@ Read ``JOURNAL_WRITE``, consume the beats up to it, skip the padding records
 (kind 0), and write ``JOURNAL_READ``.
 When the buffer is full, commits and relocations stop at their ports
 (``STATUS`` [4] and [5]) until you move ``JOURNAL_READ`` on.
+To move or resize the buffer, stop the requests and flush as for a core reset
+(steps 1 to 3 below), and only then write ``JOURNAL_BASE`` or
+``JOURNAL_BEATS``, because those writes set both pointers to zero.
 
 Read a page's live byte count by writing its index in the window to
 ``COUNTER_INDEX`` and reading ``COUNTER_DATA``.

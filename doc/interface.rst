@@ -50,8 +50,8 @@ rising edge where both are high, valid must not drop and the data must not
 change until the transfer happens, and ready may change at any time.
 The block raises a response valid without waiting for the response ready, so
 you may hold a response ready low until you see the valid.
-A port's ready is low while the core is in reset, while it clears its memories
-after a reset, and while the table of requests in flight is full.
+A port's ready is low through a core reset and the clearing after it (see
+Resets), and while the table of requests in flight is full.
 
 Commit port (east edge)
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -152,7 +152,9 @@ Map entry
 ~~~~~~~~~
 
 The map entry is 47 bits wide. In DRAM and in the cache it is the low part of a
-64-bit word whose upper 17 bits are written as zero and ignored when read.
+64-bit word whose upper 17 bits are ignored when read.
+The block writes them as zero in an entry that it changes, and writes the other
+entries of a segment back as it read them.
 
 =========== ======= =============================================================
 Bits        Field   Meaning
@@ -165,6 +167,10 @@ Bits        Field   Meaning
 
 A block spills into page + 1 when offset + size + 1 is more than 1,024.
 Its first part then has 1,024 - offset units and its second part the rest.
+
+Page numbers count modulo 2\ :sup:`28` in a run, a spill and the counter
+window alike, so page 0 follows page 2\ :sup:`28` - 1.
+Every DRAM address that the block forms is taken modulo 2\ :sup:`40`.
 
 Status codes
 ~~~~~~~~~~~~
@@ -218,7 +224,12 @@ When the older request misses, the younger one waits for it, and with nothing
 else contending its response valid is first sampled high at most eight rising
 edges after the older request's.
 Commits and relocations together enter the pipeline at most once in any two
-cycles; with hits and no contention they sustain that rate.
+cycles, and with hits and no contention they sustain that rate.
+A commit or relocation that hits and enters the pipeline at once answers after
+five rising edges, like a lookup.
+When they are offered every cycle, each waits in its port register for the
+two-cycle spacing, and its response valid is first sampled high seven rising
+edges after its acceptance.
 A miss adds the DRAM read latency and about ten cycles.
 
 A response waits in the block while its ready is low.
@@ -229,6 +240,16 @@ not taken cannot fill the table.
 A request of another port waits for it only when it shares an LBA with a waiting
 request of that port, or when it needs the same cache set as a lookup whose fill
 has returned while its response queue was full.
+
+A request that waits in its port register for an older request of its LBA in
+another port does not hold back the younger requests of its own port.
+A younger request in the same port register may go first when its LBA differs
+from every older waiting request of its port and, for a commit, its stream
+differs as well.
+Requests of one port to one LBA keep their order.
+So while a lookup waits for a commit of its LBA that is held (response queue
+full, or journal full), lookups of other LBAs are answered at hit latency, and
+the same holds for every pair of ports.
 
 The sustained rates above assume that the DRAM answers a read within 40 cycles
 and a write (address to response) within 24 cycles, which is 42.8 ns and
@@ -259,9 +280,9 @@ and f its fill point:
 
 A stream with no open page takes its next run at the commit that needs it, not
 before.
-A run is given by a write of ``RUN_PAGES``\ n, which latches it together with
-the value of ``RUN_START``\ n at that moment; a later write of ``RUN_PAGES``\ n
-before the run is taken replaces it.
+A run is given by a write of a value other than 0 to ``RUN_PAGES``\ n, which
+latches it together with the value of ``RUN_START``\ n at that moment.
+A later such write before the run is taken replaces it.
 
 Page p also closes when f reaches exactly 1,024, and when its 32nd header
 record is written.
@@ -277,8 +298,10 @@ Every other commit is given a location and writes a header record for its page
 When its status is done, it has also written the map entry, moved the live-byte
 counters and written a journal record.
 
-The old map entry's pages are debited by its length, split as for a spill, and
-the new location's pages credited.
+The old map entry's pages are debited first, by its length split as for a
+spill, and then the new location's pages are credited.
+A page that counts 40 units and is debited 100 and credited 50 by one commit
+therefore ends at 50.
 Nothing is debited when the old entry is not valid.
 A relocation does the same with the expected and new locations.
 A rejected relocation changes no counter.
@@ -321,7 +344,8 @@ Reads use IDs 0 to ``INFLIGHT_ENTRIES`` - 1, and at most one read is
 outstanding with each ID.
 Writes use IDs 0 to 7, and at most one write is outstanding with each ID, so
 responses may come back in any order.
-The block never sends a write's data before its address.
+The block presents a write's data beat in the same cycle as its address, never
+earlier, and the interconnect may take the beat first.
 The block never reads a segment while a write of that segment is outstanding.
 
 Map segments
@@ -335,13 +359,15 @@ bytes 8 x lba[1:0] to 8 x lba[1:0] + 7, little-endian.
 A segment is read when a request misses the cache, and written back, with all
 strobes set, when a changed segment leaves the cache or at a flush.
 Firmware fills the table before use; a table of zeros maps nothing.
+A write of ``MAP_BASE_LO`` or ``MAP_BASE_HI`` makes every segment in the cache
+not valid and writes none back, so the next request of each segment reads it
+from the new table.
 
 Header records
 ~~~~~~~~~~~~~~
 
 Each page has 32 header slots of 64 bits in DRAM at ``HEADER_BASE`` + page x 256
-+ slot x 8 (the page number is taken modulo 2\ :sup:`32`, and the sum modulo
-2\ :sup:`40`).
++ slot x 8.
 Slot k holds the k-th block that starts in the page.
 
 =========== ===========================================================
@@ -379,16 +405,25 @@ Bits        Field
 The offset and size of a commit are in its page's header record.
 The block writes a beat only when it holds four records, or at a flush, which
 pads the last beat with zero records.
-After a beat is written with an OKAY response, ``JOURNAL_WRITE`` moves past it,
-and beats complete in order.
+Beats may be written out of order, and ``JOURNAL_WRITE`` moves past a beat only
+when it and every earlier beat have had an OKAY response.
 A beat is sent only while beats sent + 1 differs from ``JOURNAL_READ`` modulo
 ``JOURNAL_BEATS``, counting the beats sent but not yet answered, so the buffer
 never overflows.
-Meanwhile the block holds further records, up to 128 in its own memory and four
-in a register.
+Meanwhile the block holds further records, up to 128 in its own memory, four in
+a register and a beat of four waiting to be sent.
 Every commit and relocation reserves room for its record when it enters the
-pipeline, and while there is no room they are not accepted.
+pipeline.
+Without room, it waits in its port register, and the port stops accepting once
+that register is full.
+Lookups of other LBAs go on meanwhile.
+With ``JOURNAL_READ`` left in place, a journal that starts empty takes the
+records of 4 x (``JOURNAL_BEATS`` - 1) + 136 commits and relocations before the
+next one waits.
 Firmware moves ``JOURNAL_READ`` on as it consumes beats.
+A write of ``JOURNAL_BEATS``, ``JOURNAL_BASE_LO`` or ``JOURNAL_BASE_HI`` sets
+``JOURNAL_WRITE`` and ``JOURNAL_READ`` to 0, so the buffer of the new size and
+place is written from its first beat.
 
 Errors
 ~~~~~~
@@ -407,6 +442,7 @@ nothing, lookups go on, and a lookup that misses ends with AXI error when its
 segment is the one whose write failed or when it would have to evict a changed
 segment.
 Only a core reset clears the sticky error.
+A flush runs and ends while it is set, and leaves it set.
 
 Register ring (west edge)
 -------------------------
@@ -453,7 +489,8 @@ A read is answered from a copy of the registers kept in the ring domain.
 Each word of the copy is valid or not.
 A read of a word that is not valid gets status retry.
 The core sends the 32 words to the copy in turn, one word each ring cycle, so a
-value that changes in the core is in the copy within 40 ring cycles.
+value that changes in the core is in the copy within 40 ring cycles, whether or
+not writes are queued.
 
 A write gets status OK when it has been queued for the core, which applies it
 within about ten ring cycles.
@@ -464,11 +501,14 @@ and changes nothing; so does a read of an address not in the map.
 When a write is queued, the word written and the words ``STATUS``,
 ``RUN_STATUS`` and ``COUNTER_DATA`` become not valid until the core has applied
 that write and sent their values again.
+A write of ``JOURNAL_BEATS``, ``JOURNAL_BASE_LO`` or ``JOURNAL_BASE_HI`` makes
+``JOURNAL_WRITE`` and ``JOURNAL_READ`` not valid as well.
+A write leaves the validity of every other word as it is.
 A read after an OK write therefore never shows a value from before the write:
 it gets retry until the new value is there.
-While the core runs and no other write is queued, a read of the written word,
-or of ``STATUS``, ``RUN_STATUS`` or ``COUNTER_DATA``, whose header is sampled at
-``ring_in`` 42 or more ring cycles after the write's header gets status OK.
+While the core runs and no other write is queued, a read of a word that the
+write made not valid, whose header is sampled at ``ring_in`` 42 or more ring
+cycles after the write's header, gets status OK.
 
 Registers
 ~~~~~~~~~
@@ -496,17 +536,27 @@ Address Name                Access Reset      Fields
 0x0E    ``COUNTER_DATA``    RW     0          [15:0] live 16-byte units of page COUNTER_WINDOW + COUNTER_INDEX
 0x0F    ``RUN_STATUS``      RO     0          [7:0] next run given and not yet taken, [15:8] stream has an open page
 0x10+2n ``RUN_START``\ n    RW     0          [27:0] first page of stream n's next run
-0x11+2n ``RUN_PAGES``\ n    RW     0          [15:0] pages in the run; a write of a value other than 0 gives the run
+0x11+2n ``RUN_PAGES``\ n    RW     0          [15:0] pages in the run. A write of a value other than 0 gives the run, and a write of 0 gives none
 ======= =================== ====== ========== ==================================================================================================================================
 
 n is 0 to 7, so the map ends at 0x1F.
 A write of ``RUN_PAGES`` while bit n of ``RUN_STATUS`` [7:0] is set replaces
-the run that has not been taken.
+the run that has not been taken, unless the value written is 0, which leaves it
+in place.
+``RUN_START``\ n and ``RUN_PAGES``\ n keep the values written when the stream
+takes the run, so only ``RUN_STATUS`` shows whether the run still waits.
 A read of ``CONTROL`` returns zero.
 Configuration registers take effect for requests accepted after the write has
-been applied; change ``MAP_BASE``, ``HEADER_BASE``, ``JOURNAL_BASE`` and
-``JOURNAL_BEATS`` only while the ports are idle and nothing is dirty, for
-instance after a flush.
+been applied.
+A request is range-checked, and a commit given its location, when it leaves its
+port register, so a request accepted before the write that still waits there
+may see either value.
+Change ``MAP_BASE``, ``HEADER_BASE``, ``JOURNAL_BASE`` and ``JOURNAL_BEATS``
+only while the ports are idle and nothing is dirty, for instance after a flush,
+so that no request waits across the write.
+A write of ``MAP_BASE_LO`` or ``MAP_BASE_HI`` empties the map cache, and a write
+of ``JOURNAL_BEATS``, ``JOURNAL_BASE_LO`` or ``JOURNAL_BASE_HI`` sets
+``JOURNAL_WRITE`` and ``JOURNAL_READ`` to 0.
 
 Live-byte counters
 ~~~~~~~~~~~~~~~~~~
@@ -540,7 +590,7 @@ moment the write is queued.
 While the flush runs, commits and relocations are not accepted and lookups go
 on.
 The flush first waits until every commit and relocation already accepted has
-its response.
+taken effect and queued its response, taken or not.
 It then writes back every changed segment, closes every open page and writes
 the last header group of each page that has records, and writes out the
 journal, padding its last beat.
@@ -551,10 +601,10 @@ Resets
 ------
 
 A core reset alone (``core_rst_n`` low, ``axi_rst_n`` high) first quiesces the
-AXI manager: the ports drop ready, no new address is sent, a valid already
-raised stays high with its payload unchanged until it is taken, a write whose
-address has been sent and whose data beat has not been presented gets a beat
-with all strobes zero, and the responses of every outstanding ID are taken.
+AXI manager: no new address is sent, a valid already raised stays high with
+its payload unchanged until it is taken, a write whose address has been sent
+and whose data beat has not been presented gets a beat with all strobes zero,
+and the responses of every outstanding ID are taken.
 The rest of the core is then reset, or after 4,096 cycles (4.38 us at the 3733
 grade, 5.12 us at the 3200 grade) if responses stop coming; the block then takes it that the interconnect was reset too, and a
 response that comes later is not expected.
@@ -565,6 +615,9 @@ It returns the registers, the streams, the journal pointers and the counters to
 their reset values.
 After the reset ends, the block clears its counters, which takes about 130
 cycles, and only then raises the ready of its request ports.
+Every port's ready is low from the third ``core_clk`` edge after ``core_rst_n``
+falls until that clearing is over, whether the quiesce ends by the responses or
+by its limit.
 Firmware issues a flush before a core reset when it can, and rebuilds the
 counters through ``COUNTER_DATA`` afterwards.
 
@@ -572,8 +625,8 @@ A reset with ``axi_rst_n`` low does the same without the quiesce, since the
 interconnect has forgotten every transaction.
 
 Hold each reset low for at least four edges of its clock.
-Once a quiesce has started, the core reset follows it even if ``core_rst_n``
-rises before the quiesce ends.
+Once ``core_rst_n`` has been low that long, the quiesce runs to its end and the
+core reset follows, however soon ``core_rst_n`` rises.
 
 While the core is in reset or clearing, every ring write gets retry and every
 word of the ring's copy is not valid; they become valid once the core has sent

@@ -70,6 +70,9 @@ A commit that hits marks its set dirty without a tag write, and a reset clears
 them at once.
 They are read in M0 from the same address register as the SRAMs, not in I1,
 because a W write in the same cycle as I1 would otherwise be missed.
+A write of ``MAP_BASE_LO`` or ``MAP_BASE_HI`` clears every valid bit, like a
+reset, and writes nothing back, since ``MAP_BASE`` may change only while no set
+is dirty.
 
 All four banks are read in M0 with the same row, and M1 selects the bank by set
 bits [1:0].
@@ -133,6 +136,11 @@ The port registers keep the order in which requests were accepted.
 A request in a port register issues only when no older request of the same LBA
 waits in another port register, so acceptance order holds across ports even
 while one port is held.
+A request held this way does not hold back its own port.
+The younger request in the same port register may issue first when its LBA
+differs from every older waiting request of its port and, for a commit, its
+stream differs as well, so that commits of one stream still get their
+locations in acceptance order.
 
 Replays take the I1 slot ahead of new requests, one a cycle, oldest first by an
 age matrix over the entries, so no parked request can be passed for ever.
@@ -187,7 +195,7 @@ Live-byte counters
 Two register files (``fakeregfile_128x64``) hold the counters of the even and
 of the odd pages of the window, four 16-bit counters to a word.
 A commit sends at most one debit and one credit to each file, since the two
-pages of a spill are consecutive.
+pages of a spill are consecutive, and its debits go ahead of its credits.
 Each file runs one read-modify-write a cycle: read, then add with saturation and
 write under the lane mask in the next cycle.
 A result that has not been written yet is forwarded to the next update of the
@@ -201,6 +209,9 @@ A full group goes to the AXI manager directly when the journal RAM
 (``fakeram7_128x64``) is empty, and into the RAM otherwise.
 Commits and relocations are held at the ports when the RAM cannot take another
 group.
+A write of ``JOURNAL_BEATS``, ``JOURNAL_BASE_LO`` or ``JOURNAL_BASE_HI`` sets the
+beat pointers and ``JOURNAL_READ`` to 0, so every beat is written inside the
+buffer of the new size.
 
 AXI manager
 ~~~~~~~~~~~
@@ -223,10 +234,24 @@ registers with a valid bit for each word, and the write side of an
 asynchronous FIFO of four writes with Gray-coded pointers.
 The core sends every register word in turn through a second FIFO, with the
 number of writes that it has applied.
-The ring side marks a word valid only when that number equals the number of
-writes that it has queued.
-A reset of either domain clears both sides of both FIFOs and both counts, since
-each side also takes the other's reset through a synchronizer.
+A queued write makes not valid only the words that it can change, which are the
+word written, ``STATUS``, ``RUN_STATUS`` and ``COUNTER_DATA``, and also
+``JOURNAL_WRITE`` and ``JOURNAL_READ`` for a write of the journal's size or
+base.
+The ring side marks such a word valid again only when the number that comes
+with it equals the number of writes that it has queued.
+Updates of the other words are taken as they come, so writes do not delay them.
+A reset of either domain clears the pointers of both FIFOs and both counts,
+since each side also takes the other's reset through a synchronizer.
+
+No asynchronously asserted reset reaches the write enable of storage that the
+reset does not clear, such as the FIFO words.
+The ring-to-core FIFO's words and write pointer take their enable from a copy of
+the ring hold that changes on a ``ring_clk`` edge, and the core-to-ring FIFO's
+from a copy of the core side's hold that changes on a ``core_clk`` edge.
+If a ring reset asserted near the edge that queues a write reached the enable
+directly, the pointer could advance over a word that mixes two writes, and the
+core would apply a write that firmware never sent.
 
 Flush
 ~~~~~
@@ -262,6 +287,12 @@ as soon as the interconnect is reset.
 A reset from ``core_rst_n`` alone reaches the rest of the core only after the
 AXI manager has quiesced, as the interface document describes under Resets, or
 after 4,096 cycles.
+The request is kept from the cycle in which the synchronized ``core_rst_n`` is
+seen low until the core reset has been applied, so a pulse shorter than the
+quiesce still resets the core.
+The port readies are held low from the start of the quiesce until the clearing
+after the reset is over, including the cycle in which the quiesce ends and the
+core reset begins.
 A reset from ``axi_rst_n`` skips the quiesce.
 
 The reset synchronizers are built from ``DFFASRHQNx1``, the kit's flip-flop with
