@@ -163,7 +163,10 @@ Bring-up
 
 After each core reset, configure a copy in this order:
 
-1. Read ``STATUS`` until it is answered OK with bit 0 (clearing) low.
+1. After a core reset alone, wait 4,096 core cycles and then ten ring cycles
+   from the fall of ``core_rst_n``, because what is written during the quiesce
+   is lost when the core reset follows it.
+   Then read ``STATUS`` until it is answered OK with bit 0 (clearing) low.
 2. Write ``MAP_BASE_LO`` and ``_HI``, and ``HEADER_BASE_LO`` and ``_HI``.
    The map table in DRAM must already hold the map. A table of zeros maps
    nothing.
@@ -212,7 +215,9 @@ Flush first whenever the DRAM still answers:
 
 1. Stop the compressor and garbage collection, and wait for the responses of
    the requests that they have sent.
-2. Write ``CONTROL`` [0] and read ``STATUS`` until bit 1 (flush busy) is clear.
+   Keep consuming the journal meanwhile, since commits wait for its room.
+2. Write ``CONTROL`` [0] and read ``STATUS`` until bit 1 (flush busy) is clear,
+   again consuming the journal, which takes the flush's last beats.
 3. Consume the journal up to ``JOURNAL_WRITE``.
 4. Save the 1,024 counts through ``COUNTER_INDEX`` and ``COUNTER_DATA``.
 5. Reset the core.

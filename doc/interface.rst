@@ -34,6 +34,8 @@ The ring ports belong to ``ring_clk``.
 Each reset is synchronized inside the block, so a reset takes effect two to
 three clock edges after it is asserted, and ends three edges after it is
 released.
+A core reset alone begins with a quiesce, and the core is reset only when that
+is over (see Resets).
 
 Drive ``axi_rst_n`` low whenever the AXI interconnect or the DRAM controller is
 reset, including at power-up.
@@ -552,7 +554,8 @@ A request is range-checked, and a commit given its location, when it leaves its
 port register, so a request accepted before the write that still waits there
 may see either value.
 Change ``MAP_BASE``, ``HEADER_BASE``, ``JOURNAL_BASE`` and ``JOURNAL_BEATS``
-only while the ports are idle and nothing is dirty, for instance after a flush,
+only while the ports are idle (every accepted request has its response, so no
+fill is outstanding) and nothing is dirty, for instance after a flush,
 so that no request waits across the write.
 A write of ``MAP_BASE_LO`` or ``MAP_BASE_HI`` empties the map cache, and a write
 of ``JOURNAL_BEATS``, ``JOURNAL_BASE_LO`` or ``JOURNAL_BASE_HI`` sets
@@ -602,12 +605,13 @@ Resets
 
 A core reset alone (``core_rst_n`` low, ``axi_rst_n`` high) first quiesces the
 AXI manager: no new address is sent, a valid already raised stays high with
-its payload unchanged until it is taken, a write whose address has been sent
-and whose data beat has not been presented gets a beat with all strobes zero,
-and the responses of every outstanding ID are taken.
+its payload unchanged until it is taken, and the responses of every outstanding
+ID are taken.
 The rest of the core is then reset, or after 4,096 cycles (4.38 us at the 3733
 grade, 5.12 us at the 3200 grade) if responses stop coming; the block then takes it that the interconnect was reset too, and a
 response that comes later is not expected.
+A request accepted before ready fell may get its response during the quiesce,
+or none, and either is allowed.
 The reset discards the cache, including changed segments, the queued responses,
 every request in flight, which gets no response, and the header and journal
 records that are not yet written to DRAM.
@@ -631,8 +635,10 @@ core reset follows, however soon ``core_rst_n`` rises.
 While the core is in reset or clearing, every ring write gets retry and every
 word of the ring's copy is not valid; they become valid once the core has sent
 them again after its reset.
-A write answered OK in the last few ring cycles before the core reset reaches
-the ring domain is discarded with the rest of the core's state.
+During the quiesce the core still runs with its old state, so ring reads and
+writes are answered as usual, and what is written then is discarded when the
+core reset follows, as is a write answered OK in the last few ring cycles before
+the core reset reaches the ring domain.
 
 A ring reset alone leaves the core running.
 Writes queued for the core that it has not yet taken are discarded, and every

@@ -257,8 +257,8 @@ Flush
 ~~~~~
 
 A flush runs in three steps.
-Commits and relocations are held at their ports, and the flush waits until no
-commit or relocation is left in the in-flight table.
+The commit and relocation ports stop accepting, and the flush waits until no
+commit or relocation is left in a port register or in the in-flight table.
 The walker then passes every set through the pipeline.
 A valid dirty set is written back and marked clean, and a set that is not valid,
 or whose fill is outstanding, is skipped.
