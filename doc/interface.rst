@@ -229,9 +229,9 @@ Commits and relocations together enter the pipeline at most once in any two
 cycles, and with hits and no contention they sustain that rate.
 A commit or relocation that hits and enters the pipeline at once answers after
 five rising edges, like a lookup.
-When they are offered every cycle, each waits in its port register for the
-two-cycle spacing, and its response valid is first sampled high seven rising
-edges after its acceptance.
+When commits alone are offered every cycle, each waits in its port register
+for the two-cycle spacing, and once that register has filled, each response
+valid is first sampled high seven rising edges after its acceptance.
 A miss adds the DRAM read latency and about ten cycles.
 
 A response waits in the block while its ready is low.
@@ -252,6 +252,11 @@ Requests of one port to one LBA keep their order.
 So while a lookup waits for a commit of its LBA that is held (response queue
 full, or journal full), lookups of other LBAs are answered at hit latency, and
 the same holds for every pair of ports.
+The port register has two slots, so while one request waits this way the port
+takes at most one request every two cycles, and a commit of the waiting
+commit's stream waits too.
+When a second request of the port must wait as well, the port register is full
+and the port stops taking requests until one of them can go.
 
 The sustained rates above assume that the DRAM answers a read within 40 cycles
 and a write (address to response) within 24 cycles, which is 42.8 ns and
