@@ -14,6 +14,8 @@ module l2p_reset_control (
 
     logic        core_request_n;
     logic        core_request;
+    logic        core_hold;
+    logic        reset_request;
     logic        quiesce_over;
     logic [11:0] quiesce_cycles;
 
@@ -36,7 +38,16 @@ module l2p_reset_control (
 
     assign core_request = !core_request_n;
 
-    // Count the quiesce and end it when the manager is idle
+    // Keep the request until the core reset has been applied
+    // The hold follows the request a cycle late and lasts through the core reset, so a core_rst_n pulse
+    // that ends before the quiesce does still resets the core.
+    always_ff @(posedge core_clk) begin
+        core_hold <= reset_request;
+    end
+
+    assign reset_request = core_request || core_hold && !quiesce_over;
+
+    // Count the quiesce
     always_ff @(posedge core_clk) begin
         if (!quiesce) begin
             quiesce_cycles <= '0;
@@ -45,15 +56,16 @@ module l2p_reset_control (
         end
     end
 
+    // End the quiesce when the manager is idle, and hold the core reset until the request ends
     always_ff @(posedge core_clk) begin
-        if (!core_request) begin
+        if (!reset_request) begin
             quiesce_over <= 1'b0;
         end else if (axi_reset || quiesce_done || quiesce_cycles == 12'(LIMIT - 1)) begin
             quiesce_over <= 1'b1;
         end
     end
 
-    assign quiesce = core_request && !quiesce_over && !axi_reset;
+    assign quiesce = reset_request && !quiesce_over && !axi_reset;
     assign core_reset = axi_reset || quiesce_over;
 
 endmodule
