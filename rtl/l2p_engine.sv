@@ -82,6 +82,7 @@ module l2p_engine
     logic axi_reset;
     logic quiesce;
     logic quiesce_done;
+    logic ports_closed;
 
     l2p_reset_control u_reset_control (
         .core_clk     (core_clk),
@@ -90,7 +91,8 @@ module l2p_engine
         .axi_reset    (axi_reset),
         .quiesce      (quiesce),
         .quiesce_done (quiesce_done),
-        .core_reset   (reset)
+        .core_reset   (reset),
+        .ports_closed (ports_closed)
     );
 
     // Configuration
@@ -587,7 +589,7 @@ module l2p_engine
         .relocation_ready (relocation_ready),
         .relocation_data  (relocation_data),
         .core_ready       (core_ready),
-        .quiesce          (quiesce),
+        .ports_closed     (ports_closed),
         .change_hold      (change_hold),
         .sticky_error     (sticky_error),
         .lba_count        (lba_count),

@@ -19,7 +19,7 @@ module l2p_intake
 
     // Control
     input  logic              core_ready,
-    input  logic              quiesce,
+    input  logic              ports_closed,
     input  logic              change_hold,
     input  logic              sticky_error,
     input  logic [31:0]       lba_count,
@@ -115,7 +115,7 @@ module l2p_intake
 
     always_comb begin
         for (int p = 0; p < 3; p++) begin
-            port_ready[p] = slot_valid[p] != 2'b11 && table_room[p] && core_ready && !quiesce;
+            port_ready[p] = slot_valid[p] != 2'b11 && table_room[p] && core_ready && !ports_closed;
         end
         port_ready[0] = port_ready[0] && !change_hold;
         port_ready[2] = port_ready[2] && !change_hold;
@@ -356,7 +356,7 @@ module l2p_intake
                   && bank_free[lookup_head[3:2]];
         port_go[2] = head_valid[2] && !head_blocked[2] && credit_available[2] && allocate_allowed[2]
                   && bank_free[relocation_head[3:2]] && change_allowed && !journal_empty;
-        port_go = port_go & {3{core_ready && !quiesce}};
+        port_go = port_go & {3{core_ready && !ports_closed}};
     end
 
     // Round-robin grant among the ports

@@ -7,7 +7,8 @@ module l2p_reset_control (
     output logic axi_reset,
     output logic quiesce,
     input  logic quiesce_done,
-    output logic core_reset
+    output logic core_reset,
+    output logic ports_closed
 );
 
     localparam int LIMIT = 4096;
@@ -67,5 +68,10 @@ module l2p_reset_control (
 
     assign quiesce = reset_request && !quiesce_over && !axi_reset;
     assign core_reset = axi_reset || quiesce_over;
+
+    // Close the request ports from the start of the quiesce through the core reset
+    // The quiesce ends in the cycle in which the core reset rises, and core_ready falls only at the end
+    // of that cycle. The hold covers it, from flip-flops alone, to keep the port readies short.
+    assign ports_closed = core_request || core_hold || axi_reset;
 
 endmodule
