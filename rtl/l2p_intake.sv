@@ -71,9 +71,12 @@ module l2p_intake
     endfunction
 
     // Two port register slots for each port
+    // The head is the older slot. The offer is the slot that slot select may take: the younger one while
+    // the head waits for a request of its LBA in another port, else the head.
     logic [2:0][1:0]          slot_valid;
     logic [2:0]               head;
     logic [2:0]               tail;
+    logic [2:0]               offer;
     logic [2:0][1:0][5:0]     slot_block;
     logic [1:0][63:0]         commit_slot;
     logic [1:0][39:0]         lookup_slot;
@@ -84,8 +87,8 @@ module l2p_intake
     logic [2:0][31:0]         accept_lba;
     logic [2:0]               grant;
     logic [2:0]               port_ready;
-    logic [2:0]               head_valid;
-    logic [2:0]               head_blocked;
+    logic [2:0]               offer_valid;
+    logic [2:0]               offer_blocked;
     logic [5:0]               pop_vector;
 
     assign accept_lba[0] = commit_data[31:0];
@@ -130,7 +133,7 @@ module l2p_intake
     always_comb begin
         pop_vector = '0;
         for (int p = 0; p < 3; p++) begin
-            pop_vector[2 * p + int'(head[p])] = grant[p];
+            pop_vector[2 * p + int'(offer[p])] = grant[p];
         end
     end
 
@@ -168,8 +171,45 @@ module l2p_intake
                     tail[p] <= !tail[p];
                 end
                 if (grant[p]) begin
-                    slot_valid[p][head[p]] <= 1'b0;
-                    head[p] <= !head[p];
+                    slot_valid[p][offer[p]] <= 1'b0;
+                    if (offer[p] == head[p]) begin
+                        head[p] <= !head[p];
+                    end else begin
+                        tail[p] <= !tail[p];
+                    end
+                end
+            end
+        end
+    end
+
+    // Offer the younger slot while the head stays blocked
+    // A younger request of the head's LBA waits for the same older request as the head, so only
+    // requests of other LBAs pass it. A younger commit must also have a stream of its own, because each
+    // stream gives out its locations in the order of acceptance. The younger slot leaves only a full port
+    // register, which takes nothing in that cycle, and after any grant the port holds one request at most.
+    logic       commit_own_stream;
+    logic [2:0] pass_head;
+
+    assign commit_own_stream = accept[0] ? commit_data[42:40] != commit_slot[head[0]][42:40]
+                                         : commit_slot[0][42:40] != commit_slot[1][42:40];
+
+    always_comb begin
+        for (int p = 0; p < 3; p++) begin
+            pass_head[p] = |(slot_block[p][head[p]] & ~pop_vector) && slot_valid[p][head[p]]
+                        && (slot_valid[p][!head[p]] || accept[p]);
+        end
+        pass_head[0] = pass_head[0] && commit_own_stream;
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            offer <= '0;
+        end else begin
+            for (int p = 0; p < 3; p++) begin
+                if (grant[p]) begin
+                    offer[p] <= !offer[p];
+                end else begin
+                    offer[p] <= head[p] ^ pass_head[p];
                 end
             end
         end
@@ -199,19 +239,19 @@ module l2p_intake
         end
     end
 
-    // Head of each port
-    logic [63:0]  commit_head;
-    logic [39:0]  lookup_head;
-    logic [127:0] relocation_head;
+    // Offered request of each port
+    logic [63:0]  commit_offer;
+    logic [39:0]  lookup_offer;
+    logic [127:0] relocation_offer;
 
-    assign commit_head = commit_slot[head[0]];
-    assign lookup_head = lookup_slot[head[1]];
-    assign relocation_head = relocation_slot[head[2]];
+    assign commit_offer = commit_slot[offer[0]];
+    assign lookup_offer = lookup_slot[offer[1]];
+    assign relocation_offer = relocation_slot[offer[2]];
 
     always_comb begin
         for (int p = 0; p < 3; p++) begin
-            head_valid[p] = slot_valid[p][head[p]];
-            head_blocked[p] = |slot_block[p][head[p]];
+            offer_valid[p] = slot_valid[p][offer[p]];
+            offer_blocked[p] = |slot_block[p][offer[p]];
         end
     end
 
@@ -271,23 +311,23 @@ module l2p_intake
         end
     end
 
-    // Requests built from the port heads
+    // Requests built from the offered slots
     request_t commit_request;
     request_t lookup_request;
     request_t relocation_request;
     logic     commit_in_range;
 
-    assign commit_stream = commit_head[42:40];
-    assign commit_size = commit_head[39:32];
-    assign commit_lba = commit_head[31:0];
-    assign commit_in_range = commit_head[31:0] < lba_count;
+    assign commit_stream = commit_offer[42:40];
+    assign commit_size = commit_offer[39:32];
+    assign commit_lba = commit_offer[31:0];
+    assign commit_in_range = commit_offer[31:0] < lba_count;
 
     always_comb begin
         commit_request = '0;
         commit_request.port = PORT_COMMIT;
-        commit_request.lba = commit_head[31:0];
-        commit_request.size = commit_head[39:32];
-        commit_request.tag = commit_head[63:56];
+        commit_request.lba = commit_offer[31:0];
+        commit_request.size = commit_offer[39:32];
+        commit_request.tag = commit_offer[63:56];
         if (!commit_in_range) begin
             commit_request.status = STATUS_RANGE;
         end else if (sticky_error) begin
@@ -298,20 +338,20 @@ module l2p_intake
 
         lookup_request = '0;
         lookup_request.port = PORT_LOOKUP;
-        lookup_request.lba = lookup_head[31:0];
-        lookup_request.tag = lookup_head[39:32];
-        lookup_request.status = (lookup_head[31:0] < lba_count) ? STATUS_DONE : STATUS_RANGE;
+        lookup_request.lba = lookup_offer[31:0];
+        lookup_request.tag = lookup_offer[39:32];
+        lookup_request.status = (lookup_offer[31:0] < lba_count) ? STATUS_DONE : STATUS_RANGE;
 
         relocation_request = '0;
         relocation_request.port = PORT_RELOCATION;
-        relocation_request.lba = relocation_head[31:0];
-        relocation_request.old_page = relocation_head[59:32];
-        relocation_request.old_offset = relocation_head[69:60];
-        relocation_request.new_page = relocation_head[97:70];
-        relocation_request.new_offset = relocation_head[107:98];
-        relocation_request.size = relocation_head[115:108];
-        relocation_request.tag = relocation_head[127:120];
-        if (relocation_head[31:0] >= lba_count) begin
+        relocation_request.lba = relocation_offer[31:0];
+        relocation_request.old_page = relocation_offer[59:32];
+        relocation_request.old_offset = relocation_offer[69:60];
+        relocation_request.new_page = relocation_offer[97:70];
+        relocation_request.new_offset = relocation_offer[107:98];
+        relocation_request.size = relocation_offer[115:108];
+        relocation_request.tag = relocation_offer[127:120];
+        if (relocation_offer[31:0] >= lba_count) begin
             relocation_request.status = STATUS_RANGE;
         end else if (sticky_error) begin
             relocation_request.status = STATUS_AXI_ERROR;
@@ -350,12 +390,12 @@ module l2p_intake
     assign walk_go = walk_request && bank_free[walk_set[1:0]];
 
     always_comb begin
-        port_go[0] = head_valid[0] && !head_blocked[0] && credit_available[0] && allocate_allowed[0]
-                  && bank_free[commit_head[3:2]] && change_allowed && !journal_empty && packer_room;
-        port_go[1] = head_valid[1] && !head_blocked[1] && credit_available[1] && allocate_allowed[1]
-                  && bank_free[lookup_head[3:2]];
-        port_go[2] = head_valid[2] && !head_blocked[2] && credit_available[2] && allocate_allowed[2]
-                  && bank_free[relocation_head[3:2]] && change_allowed && !journal_empty;
+        port_go[0] = offer_valid[0] && !offer_blocked[0] && credit_available[0] && allocate_allowed[0]
+                  && bank_free[commit_offer[3:2]] && change_allowed && !journal_empty && packer_room;
+        port_go[1] = offer_valid[1] && !offer_blocked[1] && credit_available[1] && allocate_allowed[1]
+                  && bank_free[lookup_offer[3:2]];
+        port_go[2] = offer_valid[2] && !offer_blocked[2] && credit_available[2] && allocate_allowed[2]
+                  && bank_free[relocation_offer[3:2]] && change_allowed && !journal_empty;
         port_go = port_go & {3{core_ready && !ports_closed}};
     end
 
@@ -452,5 +492,12 @@ module l2p_intake
 
     a_journal_credit: assert property (@(posedge clk) disable iff (reset || before_reset)
         journal_credit <= 8'(JOURNAL_CREDITS));
+
+    // Pass only a blocked head, and only with another LBA and, for commits, another stream
+    a_head_passed: assert property (@(posedge clk) disable iff (reset || before_reset)
+        (!grant[0] || offer[0] == head[0] || |slot_block[0][head[0]] && slot_lba[0][0] != slot_lba[0][1]
+            && commit_slot[0][42:40] != commit_slot[1][42:40])
+        && (!grant[1] || offer[1] == head[1] || |slot_block[1][head[1]] && slot_lba[1][0] != slot_lba[1][1])
+        && (!grant[2] || offer[2] == head[2] || |slot_block[2][head[2]] && slot_lba[2][0] != slot_lba[2][1]));
 
 endmodule
