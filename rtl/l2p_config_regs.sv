@@ -20,6 +20,7 @@ module l2p_config_regs
     output logic [39:5]       journal_base,
     output logic [15:0]       journal_beats,
     output logic [15:0]       journal_read,
+    output logic              journal_restart,
     output logic [31:0]       lba_count,
     output logic [27:0]       counter_window,
 
@@ -151,9 +152,18 @@ module l2p_config_regs
                 MAP_BASE_HI_WORD:     map_base[39:32] <= reg_wr_data[7:0];
                 HEADER_BASE_LO_WORD:  header_base[31:5] <= reg_wr_data[31:5];
                 HEADER_BASE_HI_WORD:  header_base[39:32] <= reg_wr_data[7:0];
-                JOURNAL_BASE_LO_WORD: journal_base[31:5] <= reg_wr_data[31:5];
-                JOURNAL_BASE_HI_WORD: journal_base[39:32] <= reg_wr_data[7:0];
-                JOURNAL_BEATS_WORD:   journal_beats <= reg_wr_data[15:0];
+                JOURNAL_BASE_LO_WORD: begin
+                    journal_base[31:5] <= reg_wr_data[31:5];
+                    journal_read <= '0;
+                end
+                JOURNAL_BASE_HI_WORD: begin
+                    journal_base[39:32] <= reg_wr_data[7:0];
+                    journal_read <= '0;
+                end
+                JOURNAL_BEATS_WORD: begin
+                    journal_beats <= reg_wr_data[15:0];
+                    journal_read <= '0;
+                end
                 JOURNAL_READ_WORD:    journal_read <= reg_wr_data[15:0];
                 LBA_COUNT_WORD:       lba_count <= reg_wr_data;
                 COUNTER_WINDOW_WORD:  counter_window <= reg_wr_data[27:0];
@@ -169,6 +179,10 @@ module l2p_config_regs
             endcase
         end
     end
+
+    // Restart the journal pointers with JOURNAL_READ when the buffer moves or changes size
+    assign journal_restart = write_new && (reg_wr_addr == JOURNAL_BASE_LO_WORD || reg_wr_addr == JOURNAL_BASE_HI_WORD
+                                        || reg_wr_addr == JOURNAL_BEATS_WORD);
 
     // Give a run to the packer
     assign run_write = write_new && reg_wr_addr[4] && reg_wr_addr[0] && reg_wr_data[15:0] != 16'd0;

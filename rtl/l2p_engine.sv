@@ -99,6 +99,7 @@ module l2p_engine
     logic [39:5]  journal_base;
     logic [15:0]  journal_beats;
     logic [15:0]  journal_read;
+    logic         journal_restart;
     logic [31:0]  lba_count;
     logic [27:0]  counter_window;
     logic         sticky_error;
@@ -274,6 +275,7 @@ module l2p_engine
         .released       (journal_released),
         .base           (journal_base),
         .beats          (journal_beats),
+        .restart        (journal_restart),
         .read_ptr       (journal_read),
         .write_ptr      (journal_write),
         .full           (journal_full),
@@ -322,6 +324,7 @@ module l2p_engine
         .journal_base       (journal_base),
         .journal_beats      (journal_beats),
         .journal_read       (journal_read),
+        .journal_restart    (journal_restart),
         .lba_count          (lba_count),
         .counter_window     (counter_window),
         .run_write          (run_write),

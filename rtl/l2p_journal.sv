@@ -8,6 +8,7 @@ module l2p_journal (
     output logic [2:0]   released,
     input  logic [39:5]  base,
     input  logic [15:0]  beats,
+    input  logic         restart,
     input  logic [15:0]  read_ptr,
     output logic [15:0]  write_ptr,
     output logic         full,
@@ -211,11 +212,18 @@ module l2p_journal (
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            sent_ptr <= '0;
             sent_seq <= '0;
         end else if (send) begin
-            sent_ptr <= sent_ptr_next;
             sent_seq <= sent_seq + 4'd1;
+        end
+    end
+
+    // Start again at beat 0 when the buffer moves or changes size
+    always_ff @(posedge clk) begin
+        if (reset || restart) begin
+            sent_ptr <= '0;
+        end else if (send) begin
+            sent_ptr <= sent_ptr_next;
         end
     end
 
@@ -248,9 +256,15 @@ module l2p_journal (
     always_ff @(posedge clk) begin
         if (reset) begin
             write_seq <= '0;
-            write_ptr <= '0;
         end else if (retire) begin
             write_seq <= write_seq + 4'd1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset || restart) begin
+            write_ptr <= '0;
+        end else if (retire) begin
             write_ptr <= write_ptr_next;
         end
     end

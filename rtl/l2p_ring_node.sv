@@ -20,7 +20,11 @@ module l2p_ring_node (
 
     localparam logic [4:0] STATUS_WORD = 5'h00;
     localparam logic [4:0] CONTROL_WORD = 5'h01;
+    localparam logic [4:0] JOURNAL_BASE_LO_WORD = 5'h06;
+    localparam logic [4:0] JOURNAL_BASE_HI_WORD = 5'h07;
+    localparam logic [4:0] JOURNAL_BEATS_WORD = 5'h08;
     localparam logic [4:0] JOURNAL_WRITE_WORD = 5'h09;
+    localparam logic [4:0] JOURNAL_READ_WORD = 5'h0A;
     localparam logic [4:0] COUNTER_DATA_WORD = 5'h0E;
     localparam logic [4:0] RUN_STATUS_WORD = 5'h0F;
 
@@ -268,6 +272,8 @@ module l2p_ring_node (
     // answered write
     assign update_accept = update_valid && !ring_hold && !write_queue_push && update_count == queued_count;
 
+    // Drop the words that the queued write can change. A write of the
+    // journal's base or size also sets both journal pointers to 0.
     always_comb begin
         invalidate_mask = '0;
         if (write_queue_push) begin
@@ -275,6 +281,11 @@ module l2p_ring_node (
             invalidate_mask[STATUS_WORD] = 1'b1;
             invalidate_mask[RUN_STATUS_WORD] = 1'b1;
             invalidate_mask[COUNTER_DATA_WORD] = 1'b1;
+            if (answer_word == JOURNAL_BASE_LO_WORD || answer_word == JOURNAL_BASE_HI_WORD
+                || answer_word == JOURNAL_BEATS_WORD) begin
+                invalidate_mask[JOURNAL_WRITE_WORD] = 1'b1;
+                invalidate_mask[JOURNAL_READ_WORD] = 1'b1;
+            end
         end
     end
 
