@@ -16,6 +16,7 @@ module l2p_config_regs
 
     // Configuration
     output logic [39:5]       map_base,
+    output logic              map_base_write,
     output logic [39:5]       header_base,
     output logic [39:5]       journal_base,
     output logic [15:0]       journal_beats,
@@ -177,6 +178,15 @@ module l2p_config_regs
                     end
                 end
             endcase
+        end
+    end
+
+    // Empty the map cache after a write of MAP_BASE
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            map_base_write <= 1'b0;
+        end else begin
+            map_base_write <= write_new && (reg_wr_addr == MAP_BASE_LO_WORD || reg_wr_addr == MAP_BASE_HI_WORD);
         end
     end
 

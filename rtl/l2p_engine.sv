@@ -95,6 +95,7 @@ module l2p_engine
 
     // Configuration
     logic [39:5]  map_base;
+    logic         map_base_write;
     logic [39:5]  header_base;
     logic [39:5]  journal_base;
     logic [15:0]  journal_beats;
@@ -320,6 +321,7 @@ module l2p_engine
         .reg_rd_addr        (reg_rd_addr),
         .reg_rd_data        (reg_rd_data),
         .map_base           (map_base),
+        .map_base_write     (map_base_write),
         .header_base        (header_base),
         .journal_base       (journal_base),
         .journal_beats      (journal_beats),
@@ -504,6 +506,7 @@ module l2p_engine
         .clk                   (core_clk),
         .reset                 (reset),
         .map_base              (map_base),
+        .map_base_write        (map_base_write),
         .sticky_error          (sticky_error),
         .issue_op              (issue_op),
         .location_take         (packer_take),

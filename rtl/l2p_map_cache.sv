@@ -10,6 +10,7 @@ module l2p_map_cache
 
     // Configuration and status
     input  logic [39:5]             map_base,
+    input  logic                    map_base_write,
     input  logic                    sticky_error,
 
     // Operation leaving I1
@@ -406,20 +407,32 @@ module l2p_map_cache
     assign fill_leave_entry = m2_op.entry;
 
     // Update the set flags
+    // A write of MAP_BASE empties the cache without a writeback, since MAP_BASE may change only while no set
+    // is dirty. The dirty flags need no clear, as every reader takes them with the valid flag.
     always_ff @(posedge clk) begin
-        if (reset) begin
+        if (reset || map_base_write) begin
             line_valid <= '0;
-            line_dirty <= '0;
         end else begin
             if (take_victim) begin
                 line_valid[m2_set] <= 1'b0;
+            end
+            if (fill_install) begin
+                line_valid[m2_set] <= 1'b1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            line_dirty <= '0;
+        end else begin
+            if (take_victim) begin
                 line_dirty[m2_set] <= 1'b0;
             end
             if (do_apply) begin
                 line_dirty[m2_set] <= 1'b1;
             end
             if (fill_install) begin
-                line_valid[m2_set] <= 1'b1;
                 line_dirty[m2_set] <= 1'b0;
             end
             if (walk_take) begin
