@@ -267,11 +267,6 @@ module l2p_ring_node (
         .read_data   ({update_word, update_data, update_count})
     );
 
-    // Accept an update only when no write has been queued since the core
-    // read the word, so that a read never returns a value older than an
-    // answered write
-    assign update_accept = update_valid && !ring_hold && !write_queue_push && update_count == queued_count;
-
     // Drop the words that the queued write can change. A write of the
     // journal's base or size also sets both journal pointers to 0.
     always_comb begin
@@ -288,6 +283,13 @@ module l2p_ring_node (
             end
         end
     end
+
+    // Take an update of a valid word as it comes. A word that a queued write
+    // made not valid takes only an update read after the core applied every
+    // queued write, so that a read never returns a value older than an
+    // answered write.
+    assign update_accept = update_valid && !ring_hold && !invalidate_mask[update_word]
+                        && (shadow_valid[update_word] || update_count == queued_count);
 
     always_ff @(posedge ring_clk) begin
         if (ring_hold) begin
