@@ -126,38 +126,50 @@ module l2p_ring_node (
     // are cleared only while both sides hold, so that neither side sees the
     // other's pointer jump back.
     assign ring_hold = ring_reset || ring_core_hold;
-    assign ring_fifo_reset = ring_hold && ring_core_holding;
 
     always_ff @(posedge ring_clk) begin
         ring_hold_q <= ring_hold;
     end
 
+    // Take the FIFO clears and enables from the registered hold. The ring
+    // reset asserts between clock edges. On the enable of the queue's words
+    // and write pointer it could let those flip-flops settle apart and queue
+    // a write that firmware never sent.
+    assign ring_fifo_reset = ring_hold_q && ring_core_holding;
+
     // Register the flit at the pins
+    // The flit and the word address carry no reset, so that a reset edge
+    // near a clock edge cannot leave a mixed value in a write that is queued
+    // at the next edge.
     always_ff @(posedge ring_clk) begin
         if (ring_reset) begin
             input_valid <= 1'b0;
-            input_data <= '0;
         end else begin
             input_valid <= ring_in_valid;
-            input_data <= ring_in_data;
         end
+    end
+
+    always_ff @(posedge ring_clk) begin
+        input_data <= ring_in_data;
     end
 
     // Track framing
     always_ff @(posedge ring_clk) begin
         if (ring_reset) begin
             stage_valid <= 1'b0;
-            stage_data <= '0;
             stage_header <= 1'b0;
             expect_header <= 1'b1;
         end else begin
             stage_valid <= input_valid;
-            stage_data <= input_data;
             stage_header <= input_valid && expect_header;
             if (input_valid) begin
                 expect_header <= !expect_header;
             end
         end
+    end
+
+    always_ff @(posedge ring_clk) begin
+        stage_data <= input_data;
     end
 
     // Decode the header
@@ -189,14 +201,18 @@ module l2p_ring_node (
             answer_pending <= 1'b0;
             answer_write <= 1'b0;
             answer_ok <= 1'b0;
-            answer_word <= '0;
         end else if (header_for_node) begin
             answer_pending <= 1'b1;
             answer_write <= header_write;
             answer_ok <= header_status == STATUS_OK;
-            answer_word <= header_word;
         end else if (stage_valid && !stage_header) begin
             answer_pending <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge ring_clk) begin
+        if (header_for_node) begin
+            answer_word <= header_word;
         end
     end
 
@@ -230,7 +246,7 @@ module l2p_ring_node (
     end
 
     // Queue writes for the core
-    assign write_queue_push = data_for_node && answer_write && answer_ok && !ring_hold;
+    assign write_queue_push = data_for_node && answer_write && answer_ok && !ring_hold_q;
 
     l2p_async_fifo #(.WIDTH(37)) u_write_queue (
         .write_clk   (ring_clk),
@@ -288,7 +304,7 @@ module l2p_ring_node (
     // made not valid takes only an update read after the core applied every
     // queued write, so that a read never returns a value older than an
     // answered write.
-    assign update_accept = update_valid && !ring_hold && !invalidate_mask[update_word]
+    assign update_accept = update_valid && !ring_hold_q && !invalidate_mask[update_word]
                         && (shadow_valid[update_word] || update_count == queued_count);
 
     always_ff @(posedge ring_clk) begin
@@ -336,7 +352,10 @@ module l2p_ring_node (
         core_request_q <= core_hold_q || core_pending;
     end
 
-    assign core_side_reset = core_reset || core_hold_q || core_pending || core_ring_hold;
+    // Take the core side's hold from registers alone. The core reset asserts
+    // between clock edges when axi_rst_n falls, and must not reach the enable
+    // of the update queue or of the write handed to the core.
+    assign core_side_reset = core_hold_q || core_pending || core_ring_hold;
     assign core_fifo_reset = core_side_reset && core_ring_hold;
 
     always_ff @(posedge core_clk) begin

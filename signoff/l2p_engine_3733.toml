@@ -71,8 +71,8 @@ reason = "reset and hold levels exchanged by the ring and core halves of the reg
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node.u_write_queue.write_gray", "u_ring_node.u_write_queue.read_gray", "u_ring_node.u_update_queue.write_gray", "u_ring_node.u_update_queue.read_gray"]
-gated_by = ["u_ring_node.u_ring_hold_sync.stage2", "u_ring_node.core_hold_q", "u_ring_node.core_pending", "u_ring_node.u_core_request_sync.stage2", "u_ring_node.u_core_holding_sync.stage2", "u_ring_node.u_ring_reset_sync.stages"]
-reason = "Gray-coded FIFO pointers, which change by one bit a step, through two-flop synchronizers; both sides are cleared together while either domain is held in reset"
+gated_by = ["u_ring_node.u_ring_hold_sync.stage2", "u_ring_node.core_hold_q", "u_ring_node.core_pending", "u_ring_node.u_core_holding_sync.stage2", "u_ring_node.ring_hold_q"]
+reason = "Gray-coded FIFO pointers, which change by one bit a step, through two-flop synchronizers; both sides are cleared together while either domain is held in reset, each side by registers of its own clock"
 
 # Words of the two register FIFOs
 [[crossing]]
