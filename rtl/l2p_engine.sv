@@ -97,10 +97,12 @@ module l2p_engine
 
     // Configuration
     logic [39:5]  map_base;
+    logic         map_base_write;
     logic [39:5]  header_base;
     logic [39:5]  journal_base;
     logic [15:0]  journal_beats;
     logic [15:0]  journal_read;
+    logic         journal_restart;
     logic [31:0]  lba_count;
     logic [27:0]  counter_window;
     logic         sticky_error;
@@ -276,6 +278,7 @@ module l2p_engine
         .released       (journal_released),
         .base           (journal_base),
         .beats          (journal_beats),
+        .restart        (journal_restart),
         .read_ptr       (journal_read),
         .write_ptr      (journal_write),
         .full           (journal_full),
@@ -320,10 +323,12 @@ module l2p_engine
         .reg_rd_addr        (reg_rd_addr),
         .reg_rd_data        (reg_rd_data),
         .map_base           (map_base),
+        .map_base_write     (map_base_write),
         .header_base        (header_base),
         .journal_base       (journal_base),
         .journal_beats      (journal_beats),
         .journal_read       (journal_read),
+        .journal_restart    (journal_restart),
         .lba_count          (lba_count),
         .counter_window     (counter_window),
         .run_write          (run_write),
@@ -503,6 +508,7 @@ module l2p_engine
         .clk                   (core_clk),
         .reset                 (reset),
         .map_base              (map_base),
+        .map_base_write        (map_base_write),
         .sticky_error          (sticky_error),
         .issue_op              (issue_op),
         .location_take         (packer_take),
