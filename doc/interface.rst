@@ -560,7 +560,8 @@ port register, so a request accepted before the write that still waits there
 may see either value.
 Change ``MAP_BASE``, ``HEADER_BASE``, ``JOURNAL_BASE`` and ``JOURNAL_BEATS``
 only while the ports are idle (every accepted request has its response, so no
-fill is outstanding) and nothing is dirty, for instance after a flush,
+fill is outstanding), nothing is dirty and no journal beat is outstanding, as
+after a flush,
 so that no request waits across the write.
 A write of ``MAP_BASE_LO`` or ``MAP_BASE_HI`` empties the map cache, and a write
 of ``JOURNAL_BEATS``, ``JOURNAL_BASE_LO`` or ``JOURNAL_BASE_HI`` sets

@@ -252,6 +252,13 @@ from a copy of the core side's hold that changes on a ``core_clk`` edge.
 If a ring reset asserted near the edge that queues a write reached the enable
 directly, the pointer could advance over a word that mixes two writes, and the
 core would apply a write that firmware never sent.
+The core reset, which carries the asynchronous assertion of ``axi_rst_n``,
+still reaches the enables of storage in the core whose valid flags it clears
+(the AXI manager's slots, the in-flight table, the packer, the port registers
+and the map cache's fill buffer), so whatever such storage takes at that edge
+is never used.
+The structural check ``make check-fifo-enable`` holds the two FIFOs to this rule
+on the RTL.
 
 Flush
 ~~~~~
