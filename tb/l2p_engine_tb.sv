@@ -660,8 +660,13 @@ module l2p_engine_tb;
         if (!reset_window)
           collect_journal(address, data, strobe, ok);
       end
-      else if (!reset_window)
-        fail($sformatf("write to %010h outside the map, header and journal areas", address));
+      else if (!reset_window) begin
+        if (address - model.journal_base < 40'h10_0000_0000)
+          fail($sformatf("journal beat written at %010h, beat %0d of a buffer of %0d beats at %010h", address,
+                         (address - model.journal_base) >> 5, model.journal_beats, model.journal_base));
+        else
+          fail($sformatf("write to %010h outside the map, header and journal areas", address));
+      end
     end
   endfunction
 
@@ -1059,6 +1064,12 @@ module l2p_engine_tb;
     logic [1:0] status;
     if (address == REG_JOURNAL_READ)
       journal_read_latest = data[15:0];
+
+    // A new size or base puts both journal pointers at beat 0.
+    if (address == REG_JOURNAL_BEATS || address == REG_JOURNAL_BASE_LO || address == REG_JOURNAL_BASE_HI) begin
+      journal_read_latest = '0;
+      journal_next = 0;
+    end
     ring.write_retry(address, data, status);
     if (status != 2'd0) begin
       fail($sformatf("ring write of register %02h got status %0d", address, status));

@@ -235,6 +235,7 @@ package l2p_ref_model;
     logic [63:0] journal_pending[logic [31:0]][$];
     int journal_outstanding;
     longint journal_count;
+    longint journal_origin;
     int padding_expected;
 
     // keyed by port x 256 + tag; a fixed array of associative arrays
@@ -269,6 +270,7 @@ package l2p_ref_model;
       copy.journal_pending = journal_pending;
       copy.journal_outstanding = journal_outstanding;
       copy.journal_count = journal_count;
+      copy.journal_origin = journal_origin;
       copy.padding_expected = padding_expected;
       copy.expected = expected;
       return copy;
@@ -299,6 +301,7 @@ package l2p_ref_model;
       journal_pending.delete();
       journal_outstanding = 0;
       journal_count = 0;
+      journal_origin = 0;
       padding_expected = 0;
       expected.delete();
     endfunction
@@ -600,6 +603,23 @@ package l2p_ref_model;
       return add_expect(request, response, why);
     endfunction
 
+    // A write of MAP_BASE empties the block's cache. Nothing is dirty then,
+    // so the changed entries are already in the old table, and later
+    // requests read the new one.
+    function void map_base_moved();
+      foreach (map[lba])
+        dram_write(map_address(lba), {17'd0, map[lba]});
+      map.delete();
+      history.delete();
+    endfunction
+
+    // A write of JOURNAL_BEATS or JOURNAL_BASE puts JOURNAL_WRITE and
+    // JOURNAL_READ back to beat 0. Every record is written then.
+    function void journal_restart();
+      journal_origin = journal_count / 4;
+      journal_read = '0;
+    endfunction
+
     // registers as firmware writes them
     function void write_register(logic [15:0] address, logic [31:0] data);
       case (address)
@@ -609,13 +629,28 @@ package l2p_ref_model;
             underflow = 0;
           end
         end
-        REG_MAP_BASE_LO: map_base[31:5] = data[31:5];
-        REG_MAP_BASE_HI: map_base[39:32] = data[7:0];
+        REG_MAP_BASE_LO: begin
+          map_base_moved();
+          map_base[31:5] = data[31:5];
+        end
+        REG_MAP_BASE_HI: begin
+          map_base_moved();
+          map_base[39:32] = data[7:0];
+        end
         REG_HEADER_BASE_LO: header_base[31:5] = data[31:5];
         REG_HEADER_BASE_HI: header_base[39:32] = data[7:0];
-        REG_JOURNAL_BASE_LO: journal_base[31:5] = data[31:5];
-        REG_JOURNAL_BASE_HI: journal_base[39:32] = data[7:0];
-        REG_JOURNAL_BEATS: journal_beats = data[15:0];
+        REG_JOURNAL_BASE_LO: begin
+          journal_restart();
+          journal_base[31:5] = data[31:5];
+        end
+        REG_JOURNAL_BASE_HI: begin
+          journal_restart();
+          journal_base[39:32] = data[7:0];
+        end
+        REG_JOURNAL_BEATS: begin
+          journal_restart();
+          journal_beats = data[15:0];
+        end
         REG_JOURNAL_READ: journal_read = data[15:0];
         REG_LBA_COUNT: lba_count = data;
         REG_COUNTER_WINDOW: counter_window = data[27:0];
@@ -687,7 +722,7 @@ package l2p_ref_model;
       logic [31:0] known;
       logic [31:0] value = read_register(address, known);
       if (address == REG_JOURNAL_WRITE && journal_beats != 0)
-        return 32'((journal_count / 4) % longint'(journal_beats));
+        return 32'((journal_count / 4 - journal_origin) % longint'(journal_beats));
       return value & known;
     endfunction
 
