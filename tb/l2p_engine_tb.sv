@@ -1666,6 +1666,208 @@ module l2p_engine_tb;
     endcase
   endtask
 
+  // A request of LBA x stays in its port register, and a request of x on
+  // another port waits behind it. Requests of other LBAs on that second port
+  // must go on at hit latency.
+  localparam int HELD_OLDER = 16;
+  localparam int HELD_YOUNGER = 10;
+  localparam int HELD_SPACING = 4;
+  localparam int HELD_WINDOW = 300;
+  localparam int HELD_SETTLE = 40;
+  localparam int HELD_JOURNAL_COMMITS = 150;
+  int held_cases = 0;
+  int held_slow = 0;
+  string first_held_slow = "";
+
+  // LBAs of one round, each in a set of its own
+  function automatic logic [31:0] held_lba(int round, int index);
+    return make_lba(5200 + round, (32 * round + index) % 256, index % 4);
+  endfunction
+
+  // last accepted request among the serials
+  function automatic int unsigned last_accepted(int unsigned serials[$]);
+    int unsigned last = 0;
+    foreach (serials[i])
+      if (accept_cycle_of.exists(serials[i]))
+        if (last == 0 || accept_cycle_of[serials[i]] >= accept_cycle_of[last])
+          last = serials[i];
+    return last;
+  endfunction
+
+  // Wait until no request among the serials has been accepted for a while
+  // and the port's ready is low.
+  task automatic wait_port_full(input int port, input int unsigned serials[$], output bit full);
+    int still = 0;
+    int waited = 0;
+    int last = -1;
+    while ((still < HELD_SETTLE || port_ready(port)) && waited < 4000) begin
+      int count = 0;
+      @(posedge core_clk);
+      waited++;
+      foreach (serials[i])
+        count += accept_cycle_of.exists(serials[i]);
+      if (count != last) begin
+        last = count;
+        still = 0;
+      end
+      else
+        still++;
+    end
+    full = !port_ready(port);
+  endtask
+
+  function automatic int unsigned issue_held_younger(int port, logic [31:0] lba, int stream, longint not_before);
+    case (port)
+      PORT_LOOKUP: return issue_lookup(lba, not_before);
+      PORT_COMMIT: return issue_commit(lba, 8, stream, not_before);
+      default: return issue_relocation(lba, not_before);
+    endcase
+  endfunction
+
+  // One case. The older port is held by its response ready (the response
+  // register, four queued responses and both port register slots full), or,
+  // for commits and relocations, by a full journal.
+  task automatic held_request_case(input int older_port, input int younger_port, input bit journal_full, input int round);
+    string holder = "its response queue";
+    string name;
+    logic [31:0] lbas[$];
+    int unsigned older[$];
+    int unsigned held;
+    int unsigned waiting;
+    int unsigned others[HELD_YOUNGER];
+    logic [31:0] lba;
+    int stream = round % 8;
+    int answered = 0;
+    int low = 1000;
+    int high = 0;
+    string first_off = "";
+    int waited = 0;
+    int judged_after = 0;
+    bit full;
+    if (journal_full)
+      holder = "a full journal";
+    name = $sformatf("%s held by %s, %s of its LBA waits", port_name(older_port), holder, port_name(younger_port));
+
+    // every LBA of the round in the cache
+    for (int i = 0; i < HELD_OLDER + HELD_YOUNGER + 3; i++) begin
+      lbas.push_back(held_lba(round, i));
+      segment_fill(lbas[i]);
+      void'(issue_lookup(lbas[i]));
+    end
+    wait_idle();
+    wait_memory_quiet();
+
+    // hold the older port
+    if (!journal_full) begin
+      hold_response_ready[older_port] = 1;
+      for (int i = 0; i < HELD_OLDER; i++)
+        case (older_port)
+          PORT_LOOKUP: older.push_back(issue_lookup(lbas[i]));
+          PORT_COMMIT: older.push_back(issue_commit(lbas[i], 8, i % 8));
+          default: older.push_back(issue_relocation(lbas[i]));
+        endcase
+      wait_port_full(older_port, older, full);
+    end
+    else begin
+      int unsigned commits[$];
+      int beats = int'(worlds[0].journal_beats);
+      firmware_on = 0;
+      while (32'(journal_next) != worlds[0].settled_register(REG_JOURNAL_WRITE)) begin
+        @(posedge core_clk);
+        if (++waited > 2000) begin
+          fail($sformatf("%s: journal beats still open after %0d cycles", name, waited));
+          return;
+        end
+      end
+      ring_write(REG_JOURNAL_READ, 32'((journal_next + 1) % beats));
+      for (int i = 0; i < HELD_JOURNAL_COMMITS; i++)
+        commits.push_back(issue_commit(lbas[i % HELD_OLDER], 8, i % 8));
+      wait_port_full(PORT_COMMIT, commits, full);
+      if (older_port == PORT_COMMIT)
+        older = commits;
+      else begin
+        older.push_back(issue_relocation(lbas[HELD_OLDER + HELD_YOUNGER + 1]));
+        wait_accepted(older[0], 200);
+        wait_cycles(HELD_SETTLE);
+      end
+    end
+    held = last_accepted(older);
+    if (!full || held == 0 || response_of.exists(held)) begin
+      fail($sformatf("%s: no %s held in its port register", name, port_name(older_port)));
+      return;
+    end
+    lba = requests.by_serial[held].data[31:0];
+    if (older_port == PORT_COMMIT)
+      stream = int'(requests.by_serial[held].data[42:40]);
+
+    // the request of the held LBA, then others on its port
+    waiting = issue_held_younger(younger_port, lba, stream, 0);
+    wait_accepted(waiting, 200);
+    wait_cycles(10);
+    for (int i = 0; i < HELD_YOUNGER; i++) begin
+      longint not_before = younger_port == PORT_LOOKUP ? 0 : cycle + 2 + HELD_SPACING * i;
+      others[i] = issue_held_younger(younger_port, lbas[HELD_OLDER + i], (stream + 1 + i % 7) % 8, not_before);
+    end
+
+    // Commits to one stream, and requests of one port to one LBA, keep
+    // their order; the model sees a swap in the values.
+    if (younger_port == PORT_COMMIT)
+      void'(issue_commit(lbas[HELD_OLDER + HELD_YOUNGER], 8, stream));
+    void'(issue_held_younger(younger_port, lba, (stream + 3) % 8, 0));
+
+    // judge the others while the held request stays
+    while (judged_after < HELD_WINDOW) begin
+      bit all = 1;
+      foreach (others[i])
+        if (!response_of.exists(others[i]))
+          all = 0;
+      if (all)
+        break;
+      @(posedge core_clk);
+      judged_after++;
+    end
+    foreach (others[i]) begin
+      string why = "";
+      if (!accept_cycle_of.exists(others[i]))
+        why = $sformatf("not accepted within %0d cycles", HELD_WINDOW);
+      else if (!response_of.exists(others[i]))
+        why = $sformatf("accepted, not answered within %0d cycles", HELD_WINDOW);
+      else begin
+        int latency = response_latency(others[i]);
+        answered++;
+        if (latency < low)
+          low = latency;
+        if (latency > high)
+          high = latency;
+        if (latency != HIT_LATENCY)
+          why = $sformatf("answered after %0d edges, expected %0d", latency, HIT_LATENCY);
+      end
+      if (why != "" && first_off == "")
+        first_off = $sformatf("%s of LBA %08h behind the waiting %s of LBA %08h: %s", port_name(younger_port),
+                              requests.by_serial[others[i]].data[31:0], port_name(younger_port), lba, why);
+    end
+    if (response_of.exists(held))
+      fail($sformatf("%s: the held %s of LBA %08h was let go before the judgement", name, port_name(older_port), lba));
+    held_cases++;
+    if (first_off != "") begin
+      held_slow++;
+      if (first_held_slow == "")
+        first_held_slow = $sformatf("%s: %s", name, first_off);
+    end
+    if (answered == 0)
+      progress($sformatf("%s: none of %0d %s requests of other LBAs answered", name, HELD_YOUNGER, port_name(younger_port)));
+    else
+      progress($sformatf("%s: %0d of %0d %s requests of other LBAs answered after %0d to %0d edges", name, answered,
+                         HELD_YOUNGER, port_name(younger_port), low, high));
+
+    // let the older port go
+    hold_response_ready[older_port] = 0;
+    firmware_on = 1;
+    wait_idle();
+    void'(issue_lookup(lba));
+    wait_idle();
+  endtask
+
   task automatic test_hazards();
     int iteration = 0;
     int serials[$];
@@ -2011,12 +2213,26 @@ module l2p_engine_tb;
         wait_idle();
       end
 
+    progress("requests of other LBAs beside one that waits for a held request of its LBA");
+    begin
+      int pairs[6][2] = '{'{PORT_COMMIT, PORT_LOOKUP}, '{PORT_COMMIT, PORT_RELOCATION}, '{PORT_LOOKUP, PORT_COMMIT},
+                          '{PORT_LOOKUP, PORT_RELOCATION}, '{PORT_RELOCATION, PORT_LOOKUP}, '{PORT_RELOCATION, PORT_COMMIT}};
+      int round = 0;
+      foreach (pairs[i])
+        held_request_case(pairs[i][0], pairs[i][1], 0, round++);
+      held_request_case(PORT_COMMIT, PORT_LOOKUP, 1, round++);
+      held_request_case(PORT_RELOCATION, PORT_LOOKUP, 1, round++);
+    end
+
     firmware_on = 0;
     flush();
     if (late_pairs != "")
       fail(late_pairs);
     if (late_banks != "")
       fail(late_banks);
+    if (held_slow != 0)
+      fail($sformatf("requests of other LBAs held up beside a waiting request in %0d of %0d cases, first: %s", held_slow,
+                     held_cases, first_held_slow));
   endtask
 
   task automatic test_pages();
