@@ -3197,6 +3197,8 @@ module l2p_engine_tb;
     configure();
     for (int n = 0; n < 8; n++)
       give_run(n, WINDOW + 28'(40 * n), 40);
+    test_journal_resize();
+
     progress("partial groups, journal padding and dirty segments");
     firmware_on = 1;
     for (int i = 0; i < 150; i++) begin
@@ -3284,6 +3286,89 @@ module l2p_engine_tb;
     progress($sformatf("flush queued with %0d writes open", memory.writes_open));
     flush_wait();
     memory.set_latency(8, 36, 4, 20);
+  endtask
+
+  // Journal buffer resized or moved after a flush
+  localparam int JOURNAL_WIDE = 64;
+  localparam int JOURNAL_NARROW = 8;
+  localparam int JOURNAL_USUAL = 256;
+  localparam logic [39:0] JOURNAL_MOVED = JOURNAL_BASE + 40'h1000;
+
+  // Read JOURNAL_WRITE and JOURNAL_READ once each after a write that moves
+  // or resizes the buffer; returns what was wrong, judged by the caller.
+  task automatic journal_pointers_after(input string written, output string wrong);
+    logic [31:0] write_pointer;
+    logic [31:0] read_pointer;
+    ring_read(REG_JOURNAL_WRITE, write_pointer);
+    ring_read(REG_JOURNAL_READ, read_pointer);
+    progress($sformatf("after the write of %s, JOURNAL_WRITE reads %0d and JOURNAL_READ %0d", written, write_pointer,
+                       read_pointer));
+    wrong = "";
+    if (write_pointer != 0 || read_pointer != 0)
+      wrong = $sformatf("JOURNAL_WRITE read %0d and JOURNAL_READ %0d after the write of %s, expected 0 and 0",
+                        write_pointer, read_pointer, written);
+  endtask
+
+  // commits on every stream, each in a segment read beforehand
+  task automatic journal_commits(input int count, input int tag);
+    for (int i = 0; i < count; i++) begin
+      logic [31:0] lba = make_lba(tag + i / 64, i % 64 * 4, i % 4);
+      segment_fill(lba);
+      void'(issue_commit(lba, int'(random_range(1, 64)), i % 8));
+    end
+    wait_idle();
+  endtask
+
+  // The pointers are judged after the commits, so that a beat written
+  // outside the buffer shows first.
+  task automatic test_journal_resize();
+    string wrong;
+    progress($sformatf("journal of %0d beats shrunk to %0d after a flush", JOURNAL_WIDE, JOURNAL_NARROW));
+    ring_write_check(REG_JOURNAL_BEATS, 32'(JOURNAL_WIDE));
+    journal_pointers_after("JOURNAL_BEATS", wrong);
+    if (wrong != "")
+      fail(wrong);
+    journal_commits(100, 1930);
+    flush();
+    ring_write(REG_JOURNAL_READ, 32'(journal_next));
+    progress($sformatf("JOURNAL_WRITE and JOURNAL_READ at %0d of %0d beats", journal_next, JOURNAL_WIDE));
+    ring_write_check(REG_JOURNAL_BEATS, 32'(JOURNAL_NARROW));
+    journal_pointers_after("JOURNAL_BEATS", wrong);
+    firmware_threshold = 2;
+    firmware_on = 1;
+    journal_commits(60, 1940);
+    firmware_on = 0;
+    flush();
+    if (wrong != "")
+      fail(wrong);
+
+    progress("journal moved by JOURNAL_BASE_LO after a flush");
+    ring_write_check(REG_JOURNAL_BASE_LO, JOURNAL_MOVED[31:0]);
+    journal_pointers_after("JOURNAL_BASE_LO", wrong);
+    firmware_on = 1;
+    journal_commits(20, 1950);
+    firmware_on = 0;
+    flush();
+    if (wrong != "")
+      fail(wrong);
+
+    progress("JOURNAL_BASE_HI written with its value after a flush");
+    ring_write_check(REG_JOURNAL_BASE_HI, {24'd0, JOURNAL_MOVED[39:32]});
+    journal_pointers_after("JOURNAL_BASE_HI", wrong);
+    firmware_on = 1;
+    journal_commits(12, 1960);
+    firmware_on = 0;
+    flush();
+    if (wrong != "")
+      fail(wrong);
+
+    // back to the usual buffer
+    ring_write_check(REG_JOURNAL_BASE_LO, JOURNAL_BASE[31:0]);
+    ring_write_check(REG_JOURNAL_BEATS, 32'(JOURNAL_USUAL));
+    journal_pointers_after("JOURNAL_BEATS", wrong);
+    if (wrong != "")
+      fail(wrong);
+    firmware_threshold = 8;
   endtask
 
   task automatic test_random();
