@@ -2235,6 +2235,124 @@ module l2p_engine_tb;
                      held_cases, first_held_slow));
   endtask
 
+  // Map tables beside the first
+  localparam logic [39:0] SECOND_MAP_BASE = 40'h20_0400_0000;
+  localparam logic [39:0] THIRD_MAP_BASE = 40'h10_0400_0000;
+  localparam int MOVED_LBAS = 30;
+
+  function automatic void table_fill(logic [39:0] base, logic [31:0] lba, logic [46:0] entry);
+    logic [39:0] address = base + {lba, 3'b000};
+    memory.write64(address, {17'd0, entry});
+    foreach (worlds[w])
+      worlds[w].dram_write(address, {17'd0, entry});
+  endfunction
+
+  // An entry that differs from the LBA's entry in every other table
+  function automatic void table_fill_other(logic [39:0] base, logic [31:0] lba);
+    logic [46:0] entry;
+    do
+      entry = random_outside_entry();
+    while (entry == memory.read64(MAP_BASE + {lba, 3'b000}) || entry == memory.read64(SECOND_MAP_BASE + {lba, 3'b000})
+           || entry == memory.read64(THIRD_MAP_BASE + {lba, 3'b000}));
+    table_fill(base, lba, entry);
+  endfunction
+
+  // Compare every entry of the LBAs' segments in each table with the model.
+  // The current table holds the model's map, and the others what they held
+  // when the base moved off them.
+  function automatic void check_tables(logic [31:0] lbas[$]);
+    logic [39:0] bases[3] = '{MAP_BASE, SECOND_MAP_BASE, THIRD_MAP_BASE};
+    l2p_model model = worlds[0];
+    foreach (bases[b])
+      foreach (lbas[i])
+        for (int k = 0; k < 4; k++) begin
+          logic [31:0] lba = {lbas[i][31:2], 2'(k)};
+          logic [39:0] address = bases[b] + {lba, 3'b000};
+          logic [63:0] expected = bases[b] == model.map_base ? {17'd0, model.map_get(lba)} : model.dram_read(address);
+          if (memory.read64(address) != expected) begin
+            fail($sformatf("table at %010h: entry of LBA %08h is %016h, expected %016h", bases[b], lba,
+                           memory.read64(address), expected));
+            return;
+          end
+        end
+  endfunction
+
+  task automatic move_map_base(input logic [39:0] base, input bit low, input bit high);
+    if (low)
+      ring_write_check(REG_MAP_BASE_LO, base[31:0]);
+    if (high)
+      ring_write_check(REG_MAP_BASE_HI, {24'd0, base[39:32]});
+    progress($sformatf("MAP_BASE at %010h", base));
+  endtask
+
+  // Requests of LBAs that were cached when the base moved. A third of them
+  // are committed, a third relocated and a third looked up, and then all are
+  // looked up with a neighbour in the segment.
+  task automatic resident_requests(input logic [31:0] lbas[$]);
+    foreach (lbas[i])
+      case (i % 3)
+        0: void'(issue_lookup(lbas[i]));
+        1: void'(issue_commit(lbas[i], int'(random_range(1, 256)), i % 8));
+        default: void'(issue_relocation(lbas[i]));
+      endcase
+    wait_idle();
+    foreach (lbas[i]) begin
+      void'(issue_lookup(lbas[i]));
+      void'(issue_lookup(lbas[i] ^ 32'd1));
+    end
+    wait_idle();
+  endtask
+
+  task automatic test_map_base_move();
+    logic [31:0] lbas[$];
+    for (int n = 0; n < 8; n++)
+      give_run(n, WINDOW + 28'(800 + 10 * n), 8);
+    for (int i = 0; i < MOVED_LBAS; i++) begin
+      logic [31:0] lba = make_lba(990 + i, 8 * i + 5, i % 4);
+      lbas.push_back(lba);
+      segment_fill(lba);
+      for (int k = 0; k < 4; k++) begin
+        table_fill_other(SECOND_MAP_BASE, {lba[31:2], 2'(k)});
+        table_fill_other(THIRD_MAP_BASE, {lba[31:2], 2'(k)});
+      end
+    end
+
+    progress($sformatf("%0d LBAs of different segments looked up and committed", MOVED_LBAS));
+    firmware_on = 1;
+    foreach (lbas[i])
+      void'(issue_lookup(lbas[i]));
+    wait_idle();
+    foreach (lbas[i])
+      void'(issue_commit(lbas[i], int'(random_range(1, 256)), i % 8));
+    wait_idle();
+    firmware_on = 0;
+    flush();
+
+    progress("map base moved to a second table after the flush");
+    move_map_base(SECOND_MAP_BASE, 1, 1);
+    firmware_on = 1;
+    resident_requests(lbas);
+    firmware_on = 0;
+    flush();
+    check_tables(lbas);
+
+    progress("map base moved by MAP_BASE_HI alone");
+    move_map_base(THIRD_MAP_BASE, 0, 1);
+    firmware_on = 1;
+    resident_requests(lbas);
+    firmware_on = 0;
+    flush();
+    check_tables(lbas);
+
+    progress("map base back to the first table by MAP_BASE_LO alone");
+    move_map_base(MAP_BASE, 1, 0);
+    foreach (lbas[i])
+      void'(issue_lookup(lbas[i]));
+    wait_idle();
+    flush();
+    check_tables(lbas);
+  endtask
+
   task automatic test_pages();
     logic [31:0] status;
     configure();
@@ -2352,6 +2470,7 @@ module l2p_engine_tb;
     firmware_on = 0;
     flush();
     read_status(status);
+    test_map_base_move();
   endtask
 
   task automatic test_errors();
@@ -2559,6 +2678,33 @@ module l2p_engine_tb;
     firmware_on = 0;
     core_reset();
     configure();
+    lookup_before_map_base();
+  endtask
+
+  // A lookup taken in the first ready cycle after a core reset reads its
+  // segment from MAP_BASE 0. Once MAP_BASE is written, lookups of that
+  // segment must read the table there.
+  task automatic lookup_before_map_base();
+    logic [31:0] lba = make_lba(1590, 140, 1);
+    int unsigned serial;
+    progress("lookup in the first ready cycle after a core reset, before MAP_BASE is written");
+    segment_fill(lba);
+    for (int k = 0; k < 4; k++)
+      table_fill_other(40'h0, {lba[31:2], 2'(k)});
+    core_reset_assert();
+    wait_cycles(40);
+    wait_memory_quiet();
+    serial = issue_lookup(lba);
+    core_reset_release();
+    wait_ready();
+    wait_response(serial, 2000);
+    if (accept_cycle_of.exists(serial) && accept_cycle_of[serial] != first_ready_cycle[PORT_LOOKUP])
+      fail($sformatf("lookup of LBA %08h accepted at cycle %0d, the first ready cycle was %0d", lba, accept_cycle_of[serial],
+                     first_ready_cycle[PORT_LOOKUP]));
+    configure();
+    for (int k = 0; k < 4; k++)
+      void'(issue_lookup({lba[31:2], 2'(k)}));
+    wait_idle();
   endtask
 
   // random traffic that keeps DRAM busy for a reset
