@@ -660,8 +660,13 @@ module l2p_engine_tb;
         if (!reset_window)
           collect_journal(address, data, strobe, ok);
       end
-      else if (!reset_window)
-        fail($sformatf("write to %010h outside the map, header and journal areas", address));
+      else if (!reset_window) begin
+        if (address - model.journal_base < 40'h10_0000_0000)
+          fail($sformatf("journal beat written at %010h, beat %0d of a buffer of %0d beats at %010h", address,
+                         (address - model.journal_base) >> 5, model.journal_beats, model.journal_base));
+        else
+          fail($sformatf("write to %010h outside the map, header and journal areas", address));
+      end
     end
   endfunction
 
@@ -1059,6 +1064,12 @@ module l2p_engine_tb;
     logic [1:0] status;
     if (address == REG_JOURNAL_READ)
       journal_read_latest = data[15:0];
+
+    // A new size or base puts both journal pointers at beat 0.
+    if (address == REG_JOURNAL_BEATS || address == REG_JOURNAL_BASE_LO || address == REG_JOURNAL_BASE_HI) begin
+      journal_read_latest = '0;
+      journal_next = 0;
+    end
     ring.write_retry(address, data, status);
     if (status != 2'd0) begin
       fail($sformatf("ring write of register %02h got status %0d", address, status));
@@ -1655,6 +1666,208 @@ module l2p_engine_tb;
     endcase
   endtask
 
+  // A request of LBA x stays in its port register, and a request of x on
+  // another port waits behind it. Requests of other LBAs on that second port
+  // must go on at hit latency.
+  localparam int HELD_OLDER = 16;
+  localparam int HELD_YOUNGER = 10;
+  localparam int HELD_SPACING = 4;
+  localparam int HELD_WINDOW = 300;
+  localparam int HELD_SETTLE = 40;
+  localparam int HELD_JOURNAL_COMMITS = 150;
+  int held_cases = 0;
+  int held_slow = 0;
+  string first_held_slow = "";
+
+  // LBAs of one round, each in a set of its own
+  function automatic logic [31:0] held_lba(int round, int index);
+    return make_lba(5200 + round, (32 * round + index) % 256, index % 4);
+  endfunction
+
+  // last accepted request among the serials
+  function automatic int unsigned last_accepted(int unsigned serials[$]);
+    int unsigned last = 0;
+    foreach (serials[i])
+      if (accept_cycle_of.exists(serials[i]))
+        if (last == 0 || accept_cycle_of[serials[i]] >= accept_cycle_of[last])
+          last = serials[i];
+    return last;
+  endfunction
+
+  // Wait until no request among the serials has been accepted for a while
+  // and the port's ready is low.
+  task automatic wait_port_full(input int port, input int unsigned serials[$], output bit full);
+    int still = 0;
+    int waited = 0;
+    int last = -1;
+    while ((still < HELD_SETTLE || port_ready(port)) && waited < 4000) begin
+      int count = 0;
+      @(posedge core_clk);
+      waited++;
+      foreach (serials[i])
+        count += accept_cycle_of.exists(serials[i]);
+      if (count != last) begin
+        last = count;
+        still = 0;
+      end
+      else
+        still++;
+    end
+    full = !port_ready(port);
+  endtask
+
+  function automatic int unsigned issue_held_younger(int port, logic [31:0] lba, int stream, longint not_before);
+    case (port)
+      PORT_LOOKUP: return issue_lookup(lba, not_before);
+      PORT_COMMIT: return issue_commit(lba, 8, stream, not_before);
+      default: return issue_relocation(lba, not_before);
+    endcase
+  endfunction
+
+  // One case. The older port is held by its response ready (the response
+  // register, four queued responses and both port register slots full), or,
+  // for commits and relocations, by a full journal.
+  task automatic held_request_case(input int older_port, input int younger_port, input bit journal_full, input int round);
+    string holder = "its response queue";
+    string name;
+    logic [31:0] lbas[$];
+    int unsigned older[$];
+    int unsigned held;
+    int unsigned waiting;
+    int unsigned others[HELD_YOUNGER];
+    logic [31:0] lba;
+    int stream = round % 8;
+    int answered = 0;
+    int low = 1000;
+    int high = 0;
+    string first_off = "";
+    int waited = 0;
+    int judged_after = 0;
+    bit full;
+    if (journal_full)
+      holder = "a full journal";
+    name = $sformatf("%s held by %s, %s of its LBA waits", port_name(older_port), holder, port_name(younger_port));
+
+    // every LBA of the round in the cache
+    for (int i = 0; i < HELD_OLDER + HELD_YOUNGER + 3; i++) begin
+      lbas.push_back(held_lba(round, i));
+      segment_fill(lbas[i]);
+      void'(issue_lookup(lbas[i]));
+    end
+    wait_idle();
+    wait_memory_quiet();
+
+    // hold the older port
+    if (!journal_full) begin
+      hold_response_ready[older_port] = 1;
+      for (int i = 0; i < HELD_OLDER; i++)
+        case (older_port)
+          PORT_LOOKUP: older.push_back(issue_lookup(lbas[i]));
+          PORT_COMMIT: older.push_back(issue_commit(lbas[i], 8, i % 8));
+          default: older.push_back(issue_relocation(lbas[i]));
+        endcase
+      wait_port_full(older_port, older, full);
+    end
+    else begin
+      int unsigned commits[$];
+      int beats = int'(worlds[0].journal_beats);
+      firmware_on = 0;
+      while (32'(journal_next) != worlds[0].settled_register(REG_JOURNAL_WRITE)) begin
+        @(posedge core_clk);
+        if (++waited > 2000) begin
+          fail($sformatf("%s: journal beats still open after %0d cycles", name, waited));
+          return;
+        end
+      end
+      ring_write(REG_JOURNAL_READ, 32'((journal_next + 1) % beats));
+      for (int i = 0; i < HELD_JOURNAL_COMMITS; i++)
+        commits.push_back(issue_commit(lbas[i % HELD_OLDER], 8, i % 8));
+      wait_port_full(PORT_COMMIT, commits, full);
+      if (older_port == PORT_COMMIT)
+        older = commits;
+      else begin
+        older.push_back(issue_relocation(lbas[HELD_OLDER + HELD_YOUNGER + 1]));
+        wait_accepted(older[0], 200);
+        wait_cycles(HELD_SETTLE);
+      end
+    end
+    held = last_accepted(older);
+    if (!full || held == 0 || response_of.exists(held)) begin
+      fail($sformatf("%s: no %s held in its port register", name, port_name(older_port)));
+      return;
+    end
+    lba = requests.by_serial[held].data[31:0];
+    if (older_port == PORT_COMMIT)
+      stream = int'(requests.by_serial[held].data[42:40]);
+
+    // the request of the held LBA, then others on its port
+    waiting = issue_held_younger(younger_port, lba, stream, 0);
+    wait_accepted(waiting, 200);
+    wait_cycles(10);
+    for (int i = 0; i < HELD_YOUNGER; i++) begin
+      longint not_before = younger_port == PORT_LOOKUP ? 0 : cycle + 2 + HELD_SPACING * i;
+      others[i] = issue_held_younger(younger_port, lbas[HELD_OLDER + i], (stream + 1 + i % 7) % 8, not_before);
+    end
+
+    // Commits to one stream, and requests of one port to one LBA, keep
+    // their order; the model sees a swap in the values.
+    if (younger_port == PORT_COMMIT)
+      void'(issue_commit(lbas[HELD_OLDER + HELD_YOUNGER], 8, stream));
+    void'(issue_held_younger(younger_port, lba, (stream + 3) % 8, 0));
+
+    // judge the others while the held request stays
+    while (judged_after < HELD_WINDOW) begin
+      bit all = 1;
+      foreach (others[i])
+        if (!response_of.exists(others[i]))
+          all = 0;
+      if (all)
+        break;
+      @(posedge core_clk);
+      judged_after++;
+    end
+    foreach (others[i]) begin
+      string why = "";
+      if (!accept_cycle_of.exists(others[i]))
+        why = $sformatf("not accepted within %0d cycles", HELD_WINDOW);
+      else if (!response_of.exists(others[i]))
+        why = $sformatf("accepted, not answered within %0d cycles", HELD_WINDOW);
+      else begin
+        int latency = response_latency(others[i]);
+        answered++;
+        if (latency < low)
+          low = latency;
+        if (latency > high)
+          high = latency;
+        if (latency != HIT_LATENCY)
+          why = $sformatf("answered after %0d edges, expected %0d", latency, HIT_LATENCY);
+      end
+      if (why != "" && first_off == "")
+        first_off = $sformatf("%s of LBA %08h behind the waiting %s of LBA %08h: %s", port_name(younger_port),
+                              requests.by_serial[others[i]].data[31:0], port_name(younger_port), lba, why);
+    end
+    if (response_of.exists(held))
+      fail($sformatf("%s: the held %s of LBA %08h was let go before the judgement", name, port_name(older_port), lba));
+    held_cases++;
+    if (first_off != "") begin
+      held_slow++;
+      if (first_held_slow == "")
+        first_held_slow = $sformatf("%s: %s", name, first_off);
+    end
+    if (answered == 0)
+      progress($sformatf("%s: none of %0d %s requests of other LBAs answered", name, HELD_YOUNGER, port_name(younger_port)));
+    else
+      progress($sformatf("%s: %0d of %0d %s requests of other LBAs answered after %0d to %0d edges", name, answered,
+                         HELD_YOUNGER, port_name(younger_port), low, high));
+
+    // let the older port go
+    hold_response_ready[older_port] = 0;
+    firmware_on = 1;
+    wait_idle();
+    void'(issue_lookup(lba));
+    wait_idle();
+  endtask
+
   task automatic test_hazards();
     int iteration = 0;
     int serials[$];
@@ -2000,12 +2213,144 @@ module l2p_engine_tb;
         wait_idle();
       end
 
+    progress("requests of other LBAs beside one that waits for a held request of its LBA");
+    begin
+      int pairs[6][2] = '{'{PORT_COMMIT, PORT_LOOKUP}, '{PORT_COMMIT, PORT_RELOCATION}, '{PORT_LOOKUP, PORT_COMMIT},
+                          '{PORT_LOOKUP, PORT_RELOCATION}, '{PORT_RELOCATION, PORT_LOOKUP}, '{PORT_RELOCATION, PORT_COMMIT}};
+      int round = 0;
+      foreach (pairs[i])
+        held_request_case(pairs[i][0], pairs[i][1], 0, round++);
+      held_request_case(PORT_COMMIT, PORT_LOOKUP, 1, round++);
+      held_request_case(PORT_RELOCATION, PORT_LOOKUP, 1, round++);
+    end
+
     firmware_on = 0;
     flush();
     if (late_pairs != "")
       fail(late_pairs);
     if (late_banks != "")
       fail(late_banks);
+    if (held_slow != 0)
+      fail($sformatf("requests of other LBAs held up beside a waiting request in %0d of %0d cases, first: %s", held_slow,
+                     held_cases, first_held_slow));
+  endtask
+
+  // Map tables beside the first
+  localparam logic [39:0] SECOND_MAP_BASE = 40'h20_0400_0000;
+  localparam logic [39:0] THIRD_MAP_BASE = 40'h10_0400_0000;
+  localparam int MOVED_LBAS = 30;
+
+  function automatic void table_fill(logic [39:0] base, logic [31:0] lba, logic [46:0] entry);
+    logic [39:0] address = base + {lba, 3'b000};
+    memory.write64(address, {17'd0, entry});
+    foreach (worlds[w])
+      worlds[w].dram_write(address, {17'd0, entry});
+  endfunction
+
+  // An entry that differs from the LBA's entry in every other table
+  function automatic void table_fill_other(logic [39:0] base, logic [31:0] lba);
+    logic [46:0] entry;
+    do
+      entry = random_outside_entry();
+    while (entry == memory.read64(MAP_BASE + {lba, 3'b000}) || entry == memory.read64(SECOND_MAP_BASE + {lba, 3'b000})
+           || entry == memory.read64(THIRD_MAP_BASE + {lba, 3'b000}));
+    table_fill(base, lba, entry);
+  endfunction
+
+  // Compare every entry of the LBAs' segments in each table with the model.
+  // The current table holds the model's map, and the others what they held
+  // when the base moved off them.
+  function automatic void check_tables(logic [31:0] lbas[$]);
+    logic [39:0] bases[3] = '{MAP_BASE, SECOND_MAP_BASE, THIRD_MAP_BASE};
+    l2p_model model = worlds[0];
+    foreach (bases[b])
+      foreach (lbas[i])
+        for (int k = 0; k < 4; k++) begin
+          logic [31:0] lba = {lbas[i][31:2], 2'(k)};
+          logic [39:0] address = bases[b] + {lba, 3'b000};
+          logic [63:0] expected = bases[b] == model.map_base ? {17'd0, model.map_get(lba)} : model.dram_read(address);
+          if (memory.read64(address) != expected) begin
+            fail($sformatf("table at %010h: entry of LBA %08h is %016h, expected %016h", bases[b], lba,
+                           memory.read64(address), expected));
+            return;
+          end
+        end
+  endfunction
+
+  task automatic move_map_base(input logic [39:0] base, input bit low, input bit high);
+    if (low)
+      ring_write_check(REG_MAP_BASE_LO, base[31:0]);
+    if (high)
+      ring_write_check(REG_MAP_BASE_HI, {24'd0, base[39:32]});
+    progress($sformatf("MAP_BASE at %010h", base));
+  endtask
+
+  // Requests of LBAs that were cached when the base moved. A third of them
+  // are committed, a third relocated and a third looked up, and then all are
+  // looked up with a neighbour in the segment.
+  task automatic resident_requests(input logic [31:0] lbas[$]);
+    foreach (lbas[i])
+      case (i % 3)
+        0: void'(issue_lookup(lbas[i]));
+        1: void'(issue_commit(lbas[i], int'(random_range(1, 256)), i % 8));
+        default: void'(issue_relocation(lbas[i]));
+      endcase
+    wait_idle();
+    foreach (lbas[i]) begin
+      void'(issue_lookup(lbas[i]));
+      void'(issue_lookup(lbas[i] ^ 32'd1));
+    end
+    wait_idle();
+  endtask
+
+  task automatic test_map_base_move();
+    logic [31:0] lbas[$];
+    for (int n = 0; n < 8; n++)
+      give_run(n, WINDOW + 28'(800 + 10 * n), 8);
+    for (int i = 0; i < MOVED_LBAS; i++) begin
+      logic [31:0] lba = make_lba(990 + i, 8 * i + 5, i % 4);
+      lbas.push_back(lba);
+      segment_fill(lba);
+      for (int k = 0; k < 4; k++) begin
+        table_fill_other(SECOND_MAP_BASE, {lba[31:2], 2'(k)});
+        table_fill_other(THIRD_MAP_BASE, {lba[31:2], 2'(k)});
+      end
+    end
+
+    progress($sformatf("%0d LBAs of different segments looked up and committed", MOVED_LBAS));
+    firmware_on = 1;
+    foreach (lbas[i])
+      void'(issue_lookup(lbas[i]));
+    wait_idle();
+    foreach (lbas[i])
+      void'(issue_commit(lbas[i], int'(random_range(1, 256)), i % 8));
+    wait_idle();
+    firmware_on = 0;
+    flush();
+
+    progress("map base moved to a second table after the flush");
+    move_map_base(SECOND_MAP_BASE, 1, 1);
+    firmware_on = 1;
+    resident_requests(lbas);
+    firmware_on = 0;
+    flush();
+    check_tables(lbas);
+
+    progress("map base moved by MAP_BASE_HI alone");
+    move_map_base(THIRD_MAP_BASE, 0, 1);
+    firmware_on = 1;
+    resident_requests(lbas);
+    firmware_on = 0;
+    flush();
+    check_tables(lbas);
+
+    progress("map base back to the first table by MAP_BASE_LO alone");
+    move_map_base(MAP_BASE, 1, 0);
+    foreach (lbas[i])
+      void'(issue_lookup(lbas[i]));
+    wait_idle();
+    flush();
+    check_tables(lbas);
   endtask
 
   task automatic test_pages();
@@ -2125,6 +2470,7 @@ module l2p_engine_tb;
     firmware_on = 0;
     flush();
     read_status(status);
+    test_map_base_move();
   endtask
 
   task automatic test_errors();
@@ -2332,6 +2678,33 @@ module l2p_engine_tb;
     firmware_on = 0;
     core_reset();
     configure();
+    lookup_before_map_base();
+  endtask
+
+  // A lookup taken in the first ready cycle after a core reset reads its
+  // segment from MAP_BASE 0. Once MAP_BASE is written, lookups of that
+  // segment must read the table there.
+  task automatic lookup_before_map_base();
+    logic [31:0] lba = make_lba(1590, 140, 1);
+    int unsigned serial;
+    progress("lookup in the first ready cycle after a core reset, before MAP_BASE is written");
+    segment_fill(lba);
+    for (int k = 0; k < 4; k++)
+      table_fill_other(40'h0, {lba[31:2], 2'(k)});
+    core_reset_assert();
+    wait_cycles(40);
+    wait_memory_quiet();
+    serial = issue_lookup(lba);
+    core_reset_release();
+    wait_ready();
+    wait_response(serial, 2000);
+    if (accept_cycle_of.exists(serial) && accept_cycle_of[serial] != first_ready_cycle[PORT_LOOKUP])
+      fail($sformatf("lookup of LBA %08h accepted at cycle %0d, the first ready cycle was %0d", lba, accept_cycle_of[serial],
+                     first_ready_cycle[PORT_LOOKUP]));
+    configure();
+    for (int k = 0; k < 4; k++)
+      void'(issue_lookup({lba[31:2], 2'(k)}));
+    wait_idle();
   endtask
 
   // random traffic that keeps DRAM busy for a reset
@@ -2970,6 +3343,8 @@ module l2p_engine_tb;
     configure();
     for (int n = 0; n < 8; n++)
       give_run(n, WINDOW + 28'(40 * n), 40);
+    test_journal_resize();
+
     progress("partial groups, journal padding and dirty segments");
     firmware_on = 1;
     for (int i = 0; i < 150; i++) begin
@@ -3057,6 +3432,89 @@ module l2p_engine_tb;
     progress($sformatf("flush queued with %0d writes open", memory.writes_open));
     flush_wait();
     memory.set_latency(8, 36, 4, 20);
+  endtask
+
+  // Journal buffer resized or moved after a flush
+  localparam int JOURNAL_WIDE = 64;
+  localparam int JOURNAL_NARROW = 8;
+  localparam int JOURNAL_USUAL = 256;
+  localparam logic [39:0] JOURNAL_MOVED = JOURNAL_BASE + 40'h1000;
+
+  // Read JOURNAL_WRITE and JOURNAL_READ once each after a write that moves
+  // or resizes the buffer; returns what was wrong, judged by the caller.
+  task automatic journal_pointers_after(input string written, output string wrong);
+    logic [31:0] write_pointer;
+    logic [31:0] read_pointer;
+    ring_read(REG_JOURNAL_WRITE, write_pointer);
+    ring_read(REG_JOURNAL_READ, read_pointer);
+    progress($sformatf("after the write of %s, JOURNAL_WRITE reads %0d and JOURNAL_READ %0d", written, write_pointer,
+                       read_pointer));
+    wrong = "";
+    if (write_pointer != 0 || read_pointer != 0)
+      wrong = $sformatf("JOURNAL_WRITE read %0d and JOURNAL_READ %0d after the write of %s, expected 0 and 0",
+                        write_pointer, read_pointer, written);
+  endtask
+
+  // commits on every stream, each in a segment read beforehand
+  task automatic journal_commits(input int count, input int tag);
+    for (int i = 0; i < count; i++) begin
+      logic [31:0] lba = make_lba(tag + i / 64, i % 64 * 4, i % 4);
+      segment_fill(lba);
+      void'(issue_commit(lba, int'(random_range(1, 64)), i % 8));
+    end
+    wait_idle();
+  endtask
+
+  // The pointers are judged after the commits, so that a beat written
+  // outside the buffer shows first.
+  task automatic test_journal_resize();
+    string wrong;
+    progress($sformatf("journal of %0d beats shrunk to %0d after a flush", JOURNAL_WIDE, JOURNAL_NARROW));
+    ring_write_check(REG_JOURNAL_BEATS, 32'(JOURNAL_WIDE));
+    journal_pointers_after("JOURNAL_BEATS", wrong);
+    if (wrong != "")
+      fail(wrong);
+    journal_commits(100, 1930);
+    flush();
+    ring_write(REG_JOURNAL_READ, 32'(journal_next));
+    progress($sformatf("JOURNAL_WRITE and JOURNAL_READ at %0d of %0d beats", journal_next, JOURNAL_WIDE));
+    ring_write_check(REG_JOURNAL_BEATS, 32'(JOURNAL_NARROW));
+    journal_pointers_after("JOURNAL_BEATS", wrong);
+    firmware_threshold = 2;
+    firmware_on = 1;
+    journal_commits(60, 1940);
+    firmware_on = 0;
+    flush();
+    if (wrong != "")
+      fail(wrong);
+
+    progress("journal moved by JOURNAL_BASE_LO after a flush");
+    ring_write_check(REG_JOURNAL_BASE_LO, JOURNAL_MOVED[31:0]);
+    journal_pointers_after("JOURNAL_BASE_LO", wrong);
+    firmware_on = 1;
+    journal_commits(20, 1950);
+    firmware_on = 0;
+    flush();
+    if (wrong != "")
+      fail(wrong);
+
+    progress("JOURNAL_BASE_HI written with its value after a flush");
+    ring_write_check(REG_JOURNAL_BASE_HI, {24'd0, JOURNAL_MOVED[39:32]});
+    journal_pointers_after("JOURNAL_BASE_HI", wrong);
+    firmware_on = 1;
+    journal_commits(12, 1960);
+    firmware_on = 0;
+    flush();
+    if (wrong != "")
+      fail(wrong);
+
+    // back to the usual buffer
+    ring_write_check(REG_JOURNAL_BASE_LO, JOURNAL_BASE[31:0]);
+    ring_write_check(REG_JOURNAL_BEATS, 32'(JOURNAL_USUAL));
+    journal_pointers_after("JOURNAL_BEATS", wrong);
+    if (wrong != "")
+      fail(wrong);
+    firmware_threshold = 8;
   endtask
 
   task automatic test_random();
