@@ -2372,9 +2372,212 @@ module l2p_engine_tb;
     wait_idle();
   endtask
 
+  // Every port's ready is low from the third edge after a reset falls for as
+  // long as the reset is held. The runs that set ready_watch check it.
+  bit ready_watch = 0;
+  int reset_low_edges = 0;
+  bit ready_reported = 0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && axi_rst_n) begin
+      reset_low_edges = 0;
+      ready_reported = 0;
+    end
+    else begin
+      reset_low_edges++;
+      if (ready_watch && judged && reset_low_edges >= 3 && !ready_reported)
+        for (int p = 0; p < 3; p++)
+          if (port_ready(p) && !ready_reported) begin
+            ready_reported = 1;
+            fail($sformatf("%s_ready high at cycle %0d, %0d edges after %s fell, while the core is in reset%s",
+                           port_name(p), cycle, reset_low_edges, !core_rst_n ? "core_rst_n" : "axi_rst_n",
+                           port_valid(p) ? ", and the request offered there is lost" : ""));
+          end
+    end
+  end
+
+  // A DRAM that never answers stands for an interconnect that hangs. Once the
+  // quiesce has given up on it, drop what it holds and the checker's record of
+  // the open IDs, as an interconnect reset would.
+  localparam int SILENT_LATENCY = 1000000;
+  localparam int QUIESCE_LIMIT = 4096;
+
+  task automatic dram_forget();
+    memory.reads.delete();
+    memory.addresses.delete();
+    memory.beats.delete();
+    memory.writes.delete();
+    memory.writes_open = 0;
+    checks_on = 0;
+    @(posedge core_clk);
+    checks_on = 1;
+  endtask
+
+  // Fall at a random point of a cycle, and return the cycle after whose edge
+  // the reset fell
+  task automatic core_reset_fall(output longint fall);
+    @(posedge core_clk);
+    #(period_ns * real'(random_range(1, 9)) / 10.0);
+    reset_window = 1;
+    ports_ready_seen = 0;
+    core_rst_n = 0;
+    fall = cycle;
+  endtask
+
+  // The counters take about 130 cycles to clear after a core reset, so ports
+  // ready sooner after the quiesce's last DRAM response were never reset.
+  localparam int CLEARING_MIN = 100;
+
+  // A core_rst_n pulse of the given edges with two DRAM reads outstanding,
+  // answered 100 cycles after their address or never. The core must reset
+  // after the quiesce whatever the length of the pulse.
+  task automatic reset_pulse(input int edges, input bit silent);
+    logic [31:0] data;
+    longint fall;
+    longint last_open;
+    longint ready_at;
+    longint limit = silent ? QUIESCE_LIMIT + 600 : 2000;
+    bit forgotten = 0;
+    int waited = 0;
+    string dram = silent ? "the DRAM silent" : "reads answered after 100 cycles";
+    string pulse = $sformatf("a core_rst_n pulse of %0d edges with %s", edges, dram);
+
+    ring_write_check(REG_LBA_COUNT, 32'h0012_3457);
+    memory.set_latency(silent ? SILENT_LATENCY : 100, silent ? SILENT_LATENCY : 100, 4, 20);
+
+    // three lookups that miss, two of them in one segment
+    for (int i = 0; i < 3; i++)
+      void'(issue_lookup(make_lba(1000, 40 + i / 2, i % 2)));
+    while (memory.reads.size() < 2 && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (memory.reads.size() < 2) begin
+      fail($sformatf("%0d DRAM reads outstanding after three lookups that miss, expected 2", memory.reads.size()));
+      return;
+    end
+
+    core_reset_fall(fall);
+    wait_cycles(4);
+    quiesce = 1;
+    wait_cycles(edges - 4);
+    core_reset_release();
+
+    // wait for the ports, noting the last cycle with a DRAM transaction open
+    last_open = fall;
+    while (!ports_ready_seen && cycle - fall < limit) begin
+      if (memory.outstanding() != 0)
+        last_open = cycle;
+      if (silent && !forgotten && cycle - fall >= QUIESCE_LIMIT + 60) begin
+        dram_forget();
+        forgotten = 1;
+      end
+      @(posedge core_clk);
+    end
+    ready_at = cycle;
+    memory.set_latency(8, 36, 4, 20);
+    if (silent && !forgotten)
+      dram_forget();
+
+    if (!ports_ready_seen) begin
+      fail($sformatf("ports not ready %0d cycles after %s: the core reset must follow the quiesce", ready_at - fall,
+                     pulse));
+      return;
+    end
+    if (silent && ready_at - fall < QUIESCE_LIMIT) begin
+      fail($sformatf("ports ready again %0d cycles after %s, before the quiesce's limit of %0d cycles", ready_at - fall,
+                     pulse, QUIESCE_LIMIT));
+      return;
+    end
+    if (!silent && last_open >= ready_at - 1) begin
+      fail($sformatf("ports ready again %0d cycles after %s, with the reads still outstanding: the quiesce stopped %s",
+                     ready_at - fall, pulse, "and the core was not reset"));
+      return;
+    end
+    if (!silent && ready_at - last_open < CLEARING_MIN) begin
+      fail($sformatf("ports ready %0d cycles after the last DRAM response of the quiesce that %s started, %s",
+                     ready_at - last_open, pulse, "too soon for a core reset and the clearing"));
+      return;
+    end
+
+    ring_read(REG_LBA_COUNT, data);
+    if (data != 32'hffff_ffff) begin
+      fail($sformatf("LBA_COUNT reads %08h after %s, expected its reset value ffffffff: the core was not reset", data,
+                     pulse));
+      return;
+    end
+    progress($sformatf("%s: ports ready %0d cycles after it fell, LBA_COUNT reset", pulse, ready_at - fall));
+  endtask
+
+  // A core reset held 4,200 cycles with a miss in flight on every port and a
+  // request offered on every port from the third edge on. The quiesce ends by
+  // the responses, or with the DRAM silent by its limit; ready_watch checks
+  // that no port is ready meanwhile.
+  localparam int LONG_HOLD = 4200;
+
+  task automatic long_reset(input bit silent);
+    longint fall;
+    bit forgotten = 0;
+    int waited = 0;
+    string dram = silent ? "the DRAM silent" : "reads answered after 100 to 140 cycles";
+
+    configure();
+    for (int n = 0; n < 8; n++)
+      give_run(n, WINDOW + 28'(500 + 60 * n + 20 * int'(silent)), 20);
+    memory.set_latency(silent ? SILENT_LATENCY : 100, silent ? SILENT_LATENCY : 140, 20, 60);
+
+    // one miss on each port
+    for (int p = 0; p < 3; p++) begin
+      logic [31:0] lba = make_lba(1010 + int'(silent), 60 + 4 * p, 0);
+      segment_fill(lba);
+      case (p)
+        PORT_COMMIT: void'(issue_commit(lba, 32, 0));
+        PORT_LOOKUP: void'(issue_lookup(lba));
+        default: void'(issue_relocation(lba));
+      endcase
+    end
+    while (memory.reads.size() < 3 && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (memory.reads.size() < 3) begin
+      fail($sformatf("%0d DRAM reads outstanding after a miss on each port, expected 3", memory.reads.size()));
+      return;
+    end
+
+    progress($sformatf("core_rst_n held %0d cycles with a miss on every port and %s", LONG_HOLD, dram));
+    core_reset_fall(fall);
+    for (int p = 0; p < 3; p++) begin
+      logic [31:0] lba = make_lba(1012 + int'(silent), 70 + 4 * p, 0);
+      segment_fill(lba);
+      case (p)
+        PORT_COMMIT: void'(issue_commit(lba, 32, 1, fall + 3));
+        PORT_LOOKUP: void'(issue_lookup(lba, fall + 3));
+        default: void'(issue_relocation(lba, fall + 3));
+      endcase
+    end
+    wait_cycles(4);
+    quiesce = 1;
+    while (cycle - fall < LONG_HOLD) begin
+      if (silent && !forgotten && cycle - fall >= QUIESCE_LIMIT + 60) begin
+        dram_forget();
+        forgotten = 1;
+      end
+      @(posedge core_clk);
+    end
+    for (int p = 0; p < 3; p++)
+      if (!port_valid(p))
+        fail($sformatf("no %s request offered at the end of the core reset", port_name(p)));
+    core_reset_release();
+    memory.set_latency(8, 36, 4, 20);
+    first_cycle_access();
+    progress($sformatf("no port ready during the core reset with %s", dram));
+  endtask
+
   task automatic test_core_reset();
     logic [1:0] answer;
     logic [31:0] data;
+    ready_watch = 1;
     for (int round = 0; round < 2; round++) begin
       configure();
       for (int n = 0; n < 8; n++)
@@ -2446,9 +2649,18 @@ module l2p_engine_tb;
     busy_traffic(200);
     wait_idle();
     flush();
+
+    progress("core_rst_n pulses of 4 to 12 edges with reads outstanding");
+    for (int edges = 4; edges <= 12; edges++)
+      reset_pulse(edges, 0);
+    for (int edges = 4; edges <= 12; edges++)
+      reset_pulse(edges, 1);
+    long_reset(0);
+    long_reset(1);
   endtask
 
   task automatic test_axi_reset();
+    ready_watch = 1;
     configure();
     for (int n = 0; n < 8; n++)
       give_run(n, WINDOW + 28'(100 * n), 50);
