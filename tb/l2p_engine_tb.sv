@@ -2928,6 +2928,151 @@ module l2p_engine_tb;
                      address, spread, first[0], first[1]));
   endtask
 
+  // Journal beats answered OKAY, each with the ring edge count at its
+  // response, while journal_watch is set
+  bit journal_watch = 0;
+  logic [39:0] write_id_address[8];
+  longint journal_okay_edges[$];
+
+  always @(posedge core_clk) begin
+    if (journal_watch && m_axi_bvalid === 1'b1 && m_axi_bready === 1'b1 && m_axi_bresp[1] === 1'b0
+        && write_id_address[m_axi_bid[2:0]] - worlds[0].journal_base < 40'(worlds[0].journal_beats) * 32)
+      journal_okay_edges.push_back(ring.ring_cycle);
+    if (m_axi_awvalid === 1'b1 && m_axi_awready === 1'b1)
+      write_id_address[m_axi_awid[2:0]] = m_axi_awaddr;
+  end
+
+  // Commit hits on a pool of resident LBAs, one offered every cycle, while
+  // commit_feed is set
+  bit commit_feed = 0;
+  logic [31:0] feed_lbas[$];
+  int feed_count = 0;
+
+  always @(posedge core_clk)
+    if (commit_feed && requests.size(PORT_COMMIT) < 8) begin
+      void'(issue_commit(feed_lbas[feed_count % feed_lbas.size()], 16, feed_count % 8));
+      feed_count++;
+    end
+
+  // The copy of every word stays within 40 ring cycles of the core, with or
+  // without ring writes
+  localparam int JOURNAL_LAG_BOUND = 40;
+  localparam int JOURNAL_READS = 48;
+
+  // Judge one read of JOURNAL_WRITE whose header entered the node at the given
+  // ring edge. The oldest beat that the value leaves out must have been
+  // answered at most the bound before it.
+  function automatic void judge_journal_write(string after, longint header_edge, logic [1:0] status,
+                                              logic [31:0] value, inout int worst);
+    int answered = 0;
+    int lag = 0;
+    foreach (journal_okay_edges[i])
+      if (journal_okay_edges[i] <= header_edge)
+        answered++;
+    if (status == 2'd1) begin
+      fail($sformatf("JOURNAL_WRITE answered retry at ring edge %0d after %s, which cannot change it", header_edge,
+                     after));
+      return;
+    end
+    if (status != 2'd0) begin
+      fail($sformatf("JOURNAL_WRITE answered status %0d after %s", status, after));
+      return;
+    end
+    if (value > 32'(answered)) begin
+      fail($sformatf("JOURNAL_WRITE reads %0d at ring edge %0d after %s, ahead of the %0d beats answered OKAY",
+                     value, header_edge, after, answered));
+      return;
+    end
+    if (value < 32'(answered))
+      lag = int'(header_edge - journal_okay_edges[value]);
+    if (lag > worst)
+      worst = lag;
+    if (lag > JOURNAL_LAG_BOUND)
+      fail($sformatf("JOURNAL_WRITE reads %0d at ring edge %0d after %s, %0d ring cycles after beat %0d was answered %s",
+                     value, header_edge, after, lag, value, $sformatf("OKAY (%0d answered)", answered)));
+  endfunction
+
+  // A burst of COUNTER_INDEX writes, or none, then reads of JOURNAL_WRITE in
+  // every packet slot
+  task automatic journal_write_reads(input int writes, inout int worst);
+    logic [31:0] headers[$];
+    logic [31:0] values[$];
+    int idles[$];
+    logic [1:0] statuses[$];
+    logic [31:0] results[$];
+    longint edges[$];
+    string after = writes == 0 ? "no write" : writes == 1 ? "one write" : $sformatf("a burst of %0d writes", writes);
+    for (int i = 0; i < writes; i++) begin
+      headers.push_back(write_header(REG_COUNTER_INDEX));
+      values.push_back(32'(random_range(0, 1023)));
+      idles.push_back(i == 0 ? int'(random_range(0, 31)) : 0);
+    end
+    for (int i = 0; i < JOURNAL_READS; i++) begin
+      headers.push_back(read_header(REG_JOURNAL_WRITE));
+      values.push_back(32'd0);
+      idles.push_back(i == 0 && writes == 0 ? int'(random_range(0, 31)) : 0);
+    end
+    ring.spaced(headers, values, idles, statuses, results, edges);
+    if (statuses.size() != headers.size())
+      return;
+    for (int i = 0; i < writes; i++)
+      if (statuses[i] == 2'd0)
+        foreach (worlds[w])
+          worlds[w].write_register(REG_COUNTER_INDEX, values[i]);
+      else if (statuses[i] != 2'd1)
+        fail($sformatf("write of COUNTER_INDEX in a burst got status %0d", statuses[i]));
+    for (int i = writes; i < headers.size(); i++)
+      judge_journal_write(after, edges[i], statuses[i], results[i], worst);
+  endtask
+
+  // Commit hits at the full rate complete a journal beat about every ring
+  // cycle while firmware reads JOURNAL_WRITE after no write, one write and
+  // bursts of 4, 8 and 16 writes.
+  task automatic journal_write_lag();
+    int bursts[4] = '{1, 4, 8, 16};
+    int worst[5] = '{0, 0, 0, 0, 0};
+    logic [31:0] data;
+
+    progress("JOURNAL_WRITE against the journal beats answered OKAY, with commit hits at the full rate");
+    core_reset();
+    configure();
+    ring_write_check(REG_JOURNAL_BEATS, 32'hffff);
+    ring_read(REG_JOURNAL_WRITE, data);
+    if (data != 0)
+      fail($sformatf("JOURNAL_WRITE reads %08h after a core reset", data));
+    for (int n = 0; n < 8; n++)
+      give_run(n, WINDOW + 28'(64 * n), 64);
+    memory.set_latency(8, 36, 4, 20);
+    memory.set_ready(100);
+
+    // make the pool resident
+    feed_lbas.delete();
+    for (int i = 0; i < 64; i++) begin
+      logic [31:0] lba = make_lba(1300, 4 * i + 1, i % 4);
+      segment_fill(lba);
+      feed_lbas.push_back(lba);
+      void'(issue_lookup(lba));
+    end
+    wait_idle();
+
+    journal_okay_edges.delete();
+    journal_watch = 1;
+    commit_feed = 1;
+    wait_ring(40);
+    journal_write_reads(0, worst[0]);
+    for (int round = 0; round < 3; round++)
+      foreach (bursts[b])
+        journal_write_reads(bursts[b], worst[b + 1]);
+    journal_write_reads(0, worst[0]);
+    commit_feed = 0;
+    wait_idle();
+    journal_watch = 0;
+    progress($sformatf("%0d commits, %0d journal beats answered OKAY", feed_count, journal_okay_edges.size()));
+    progress($sformatf("JOURNAL_WRITE behind the beats answered OKAY by at most %0d ring cycles with no write", worst[0]));
+    progress($sformatf("and by %0d after one write, %0d, %0d and %0d after bursts of 4, 8 and 16 writes", worst[1], worst[2],
+                       worst[3], worst[4]));
+  endtask
+
   task automatic test_ring();
     logic [1:0] answer;
     logic [31:0] data;
@@ -3135,6 +3280,8 @@ module l2p_engine_tb;
     wait_idle();
     ring_check(REG_COUNTER_WINDOW);
     ring_check(REG_MAP_BASE_LO);
+
+    journal_write_lag();
   endtask
 
   task automatic test_flush();
