@@ -60,7 +60,7 @@ own-checks:
 	echo "own-checks: all passed"
 
 # Landing check
-ci: check-grade mutants check-cases check-cases-sim reset-x place check-floorplan equiv early
+ci: check-grade mutants check-cases check-cases-sim check-fifo-enable reset-x place check-floorplan equiv early
 	@echo "ci: all checks passed"
 
 clean:

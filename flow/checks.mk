@@ -10,7 +10,7 @@ RESET_X_SEED ?= 1
 SIM_MODELS = $(sort $(wildcard models/*.sv))
 CASES_SIM_DIR = $(BUILD_DIR)/check_cases_sim
 
-.PHONY: scan-shift reset-x check-cases-sim
+.PHONY: scan-shift reset-x check-cases-sim check-fifo-enable check-cases-fifo-enable
 
 # Shift patterns through every chain of a netlist, with 1 the netlist, 2 the work folder and 3 more options
 scan_shift = python3 scripts/scan_shift.py --netlist $(1) --work $(2) --lib-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM \
@@ -56,6 +56,30 @@ check-cases-sim:
 	  tail -20 $(CASES_SIM_DIR)/reset_skipped/run.log; echo "check-cases-sim: the reset check did not fail on a run without reset"; exit 1; \
 	else grep 'reset_x_tb: FAIL' $(CASES_SIM_DIR)/reset_skipped/run.log | sed 's/.*reset_x_tb: /check-cases-sim: no reset: /'; \
 	  echo "check-cases-sim: the reset check fails on a run without reset, as it must"; fi
+
+# Reset paths into the write enables of the register FIFOs, traced in the RTL
+FIFO_ENABLE_DIR = $(BUILD_DIR)/fifo_enable
+FIFO_ENABLE_CASE = tests/cases/fifo_enable_async_reset.sv
+FIFO_ENABLE_CASE_FILES = rtl/wrappers/l2p_sync.sv rtl/wrappers/l2p_reset_sync.sv rtl/wrappers/l2p_async_fifo.sv \
+  $(FIFO_ENABLE_CASE)
+
+check-fifo-enable:
+	python3 scripts/check_fifo_enable.py --design design.json --models models --work $(FIFO_ENABLE_DIR)/design
+
+# The enable check must fail on the two queues of the case whose push sees a reset, and pass the third
+check-cases: check-cases-fifo-enable
+check-cases-fifo-enable:
+	@mkdir -p $(FIFO_ENABLE_DIR)
+	@if python3 scripts/check_fifo_enable.py --top fifo_enable_async_reset --reset write_rst_n --reset read_rst_n \
+	    --work $(FIFO_ENABLE_DIR)/case $(FIFO_ENABLE_CASE_FILES) > $(FIFO_ENABLE_DIR)/case.log 2>&1; then \
+	  echo "check-cases: the FIFO enable check passed $(FIFO_ENABLE_CASE)"; exit 1; \
+	elif ! grep -q 'FAIL u_synchronizer_gated.words' $(FIFO_ENABLE_DIR)/case.log \
+	    || ! grep -q 'FAIL u_input_gated.words' $(FIFO_ENABLE_DIR)/case.log \
+	    || grep -q 'FAIL u_copy_gated' $(FIFO_ENABLE_DIR)/case.log; then \
+	  tail -20 $(FIFO_ENABLE_DIR)/case.log; \
+	  echo "check-cases: the FIFO enable check failed $(FIFO_ENABLE_CASE), but not on the two reset-gated queues alone"; exit 1; \
+	else grep 'FAIL u_.*words' $(FIFO_ENABLE_DIR)/case.log | sed 's/^check_fifo_enable: FAIL /check-cases: reset-gated: /'; \
+	  echo "check-cases: the FIFO enable check fails on $(FIFO_ENABLE_CASE), as it must"; fi
 
 # Leave the including Makefile's default goal as it was
 .DEFAULT_GOAL := $(CHECKS_DEFAULT_GOAL)
