@@ -2443,7 +2443,8 @@ module l2p_engine_tb;
     string pulse = $sformatf("a core_rst_n pulse of %0d edges with %s", edges, dram);
 
     ring_write_check(REG_LBA_COUNT, 32'h0012_3457);
-    memory.set_latency(silent ? SILENT_LATENCY : 100, silent ? SILENT_LATENCY : 100, 4, 20);
+    memory.set_latency(silent ? SILENT_LATENCY : 100, silent ? SILENT_LATENCY : 100, silent ? SILENT_LATENCY : 4,
+                       silent ? SILENT_LATENCY : 20);
 
     // three lookups that miss, two of them in one segment
     for (int i = 0; i < 3; i++)
@@ -2524,7 +2525,8 @@ module l2p_engine_tb;
     configure();
     for (int n = 0; n < 8; n++)
       give_run(n, WINDOW + 28'(500 + 60 * n + 20 * int'(silent)), 20);
-    memory.set_latency(silent ? SILENT_LATENCY : 100, silent ? SILENT_LATENCY : 140, 20, 60);
+    memory.set_latency(silent ? SILENT_LATENCY : 100, silent ? SILENT_LATENCY : 140, silent ? SILENT_LATENCY : 20,
+                       silent ? SILENT_LATENCY : 60);
 
     // one miss on each port
     for (int p = 0; p < 3; p++) begin
