@@ -980,3 +980,103 @@ timing figures by hand and by its own simulation and timing runs (F1 to F8).
      - minor
      - Rephrased.
      - specification
+
+Review of release 2.3
+---------------------
+
+Release 2.3 mends seven faults of release 2.2 (the specification's section on
+release 2.3).
+The review read the requirements, the plan and the interface document with the
+changes for the mends, before the new layout, and worked the cases below by
+hand; it ran no simulation.
+G1 to G5 are its faults and G6 to G10 its smaller points.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 37 15
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - G1
+     - After a ``core_rst_n`` pulse of four edges with the interconnect slow,
+       firmware reads ``STATUS`` during the quiesce, gets OK with bit 0 low,
+       and configures the block, and the core reset that follows the quiesce
+       returns every register to its reset value.
+     - serious
+     - The interface document says that what is written during the quiesce is
+       discarded, and bring-up after a core reset alone waits 4,096 core cycles
+       and ten ring cycles from the fall of ``core_rst_n``.
+     - interface document and integration guide; no run writes during a
+       quiesce
+   * - G2
+     - A fill still outstanding when ``MAP_BASE`` is written installs the old
+       table's segment as valid after the cache has been emptied.
+     - serious
+     - Outside the rule for that write, which now says that idle ports mean
+       every accepted request has its response, so no fill is outstanding; no
+       journal beat may be outstanding either.
+     - ``pages`` and ``errors`` write ``MAP_BASE`` with the ports idle; a write
+       against the rule is not run
+   * - G3
+     - The plan's flush waited only for the in-flight table, while the interface
+       counts a request in a port register as accepted, so a commit waiting
+       there would issue after the pages had closed.
+     - moderate
+     - The plan was wrong, not the block: the flush waits until no commit or
+       relocation is left in a port register or in the table.
+     - ``flush``: a commit held at its port until the flush is done
+   * - G4
+     - With two slots per port register, a second waiting request fills the
+       port, one waiting request halves the port's rate, and a commit of the
+       waiting commit's stream cannot pass.
+     - moderate
+     - The interface document states these limits.
+     - ``hazards`` (latency and order); the rate while a request waits is not
+       checked
+   * - G5
+     - The rule on reset crossings named only the write sides of the two
+       queues, while the read sides also write storage that a reset leaves.
+     - moderate
+     - No fix. The core side takes the ring hold through a two-flop
+       synchronizer, so ``ring_rst_n`` reaches no core enable between edges.
+       ``axi_rst_n`` reaches the core's enables through the core reset, which
+       clears the registers that a queued write sets and, once both sides
+       hold, both queues' pointers. The ring copy's words are written under
+       valid bits that the ring reset clears.
+     - ``make check-fifo-enable`` (write sides only); the read sides by this
+       reasoning only
+   * - G6
+     - The seven-edge latency of commits offered every cycle holds only once
+       the port register has filled.
+     - minor
+     - Reworded as the steady state of one busy port.
+     - not checked by a run
+   * - G7
+     - Firmware that stops requests and flushes with the journal full waits
+       for ever, because commits wait for journal room.
+     - minor
+     - The integration guide says to keep consuming the journal through those
+       steps.
+     - integration guide
+   * - G8
+     - The quiesce gave a zero-strobe beat for a write whose address was sent
+       without its data, which cannot happen since the block presents both in
+       one cycle.
+     - minor
+     - The sentence is gone.
+     - AXI checker in every run
+   * - G9
+     - "A reset ends three edges after it is released" is untrue of a short
+       ``core_rst_n`` pulse, which resets the core after the quiesce.
+     - minor
+     - The interface document says so beside that sentence.
+     - ``core_reset``: short pulses
+   * - G10
+     - The documents did not say whether a request accepted before ready fell
+       may answer during the quiesce.
+     - minor
+     - Either is allowed, and the interface document says so.
+     - interface document

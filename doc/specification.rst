@@ -1102,6 +1102,44 @@ none of them left.
 ``make eco-masks`` reports the metal and via layers whose shapes differ from
 2.1's final DEF, the nets rerouted, and the digests of both layouts.
 
+Release 2.3: seven mends, laid out again
+----------------------------------------
+
+Release 2.3 mends seven faults of release 2.2 in the RTL and builds the block
+again from synthesis, with the outline, pins, macros, floorplan, grid,
+constraints and flow settings of release 2.1.
+The mends change logic in seven modules and add registers on paths with little
+slack, so they are not made in spare cells.
+The change of release 2.2 is part of ``rtl/`` and ``tb/`` now.
+Its patches, change list, scripts, makefiles, sign-off configurations and views
+stay in the tree outside the build and CI, and run at commit baeca9f.
+
+================================== ================================ ===============================================
+Fault of release 2.2               Mend                             Test
+================================== ================================ ===============================================
+A ``core_rst_n`` pulse shorter     ``l2p_reset_control`` keeps the  ``core_reset``: pulses of 4 to 12 edges with
+than the quiesce never resets the  request until the core reset     reads outstanding and with the DRAM silent
+core                               has been applied
+A port takes a request in the      The port readies close on        ``core_reset`` and ``axi_reset``: no ready from
+first cycle of the core reset      registers that stay set from     the third edge after the reset falls while it
+                                   the request through the reset    is held
+Beats written past the end of the  A write of ``JOURNAL_BEATS`` or  ``flush``: the buffer cut from 64 beats to 8
+journal after ``JOURNAL_BEATS`` is ``JOURNAL_BASE`` sets both       with both pointers at 25, and moved
+lowered                            pointers to 0
+Lookups answered from the old      A write of ``MAP_BASE`` clears   ``pages`` and ``errors``: three tables in
+table after ``MAP_BASE`` moves     every valid flag of the cache    turn, and a lookup in the first ready cycle
+                                                                    after a core reset
+The ring's copy of                 The copy takes an update of a    ``ring``: ``JOURNAL_WRITE`` read after single
+``JOURNAL_WRITE`` up to 383 ring   valid word whatever its write    writes and bursts during journal traffic
+cycles late after a write          count
+A waiting head holds back its      A register per port offers the   ``hazards``: every pair of ports, ten requests
+whole port                         younger slot while the head      of other LBAs at five edges, same-stream and
+                                   waits                            same-LBA order
+The ring reset reaches the enable  The enables come from copies of  ``make check-fifo-enable`` on the RTL, in CI
+of the register queue's words      the holds registered on the
+and write pointer                  queue's own clock
+================================== ================================ ===============================================
+
 Timing budgets
 --------------
 
