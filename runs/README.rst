@@ -446,6 +446,42 @@ Period is that of ``core_clk`` in the functional mode that the run timed.
      - --
      - 11,070
      - ``2026-12-22-2.2-release-rerun.rst``
+   * - 2026-12-23
+     - release 2.2's change folded into the RTL, laid out from synthesis (b308ef9)
+     - 1,070
+     - routed, sign-off slack (routed, SS)
+     - +7.0
+     - 0
+     - +12.6 (FF)
+     - --
+     - 0
+     - --
+     - --
+     - ``2026-12-23-2.3-record.rst``
+   * - 2026-12-23
+     - the seven mends of release 2.3, trial layout
+     - 1,070
+     - routed, sign-off slack (routed, SS)
+     - +7.75
+     - 0
+     - +13.1 (FF)
+     - --
+     - 0
+     - --
+     - --
+     - ``2026-12-23-2.3-record.rst``
+   * - 2026-12-23
+     - record run of release 2.3 on f1e0309 from an empty build folder, SIGNOFF OPEN at both grades (power goals of release 3.0 open)
+     - 1,070 and 1,250
+     - GDS and sign-off (routed, SS)
+     - +7.75 at 1,070, +187.8 at 1,250 (shift +215.1)
+     - 0
+     - +13.1 (FF)
+     - 229 tracks
+     - 0
+     - 16,741.0
+     - 11,034
+     - ``2026-12-23-2.3-record.rst``
 
 The area of the first row is the cell area of a synthesis without clock gating
 and is not comparable with the later rows, which give the area figure of the
