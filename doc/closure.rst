@@ -16,50 +16,42 @@ integration notes tell you how to connect, clock and configure the block.
 Delivery
 --------
 
-Release 2.2 is release 2.1's base layers with new metal.
-It adds ``STATUS`` [6], count underflow, in seven spare cells of groups g04, g07
-and g08, by a change list applied to the final database that ``make`` rebuilds
-from 2.1's files, with no cell added, removed, resized or moved.
-The change reroutes 16 nets of 2.1 and adds five, on M1 to M7 and V1 to V6; the
-components and the grid are 2.1's, and sign-off's frozen check against 2.1's
-final DEF keeps the base layers, pins and outline.
-The figures of 2.2 come from the whole sign-off of commit f2ab55e in both
-configurations of the change, run from a clean clone beside the locked limits
-whose build folder started empty, with ``make eco-signoff SIGNOFF_FLAGS=--record``,
-which passed at both grades (``SIGNOFF PASS``) with every one of the project's
-own scripts on the changed layout (``runs/2026-12-22-eco1-record.rst``).
-Against 2.1:
+Release 2.3 is built again from synthesis with seven mends of release 2.2 in
+the RTL (the specification's section on release 2.3), on release 2.1's outline,
+pins, macros, floorplan, grid, constraints and flow settings.
+The ports, registers and latencies of the interface document are unchanged, so
+the abstract keeps 2.2's outline and pins.
+Release 2.3 is not signed off: its whole sign-off passes every check at both
+grades but the power goals that the locked limits set for release 3.0, which
+stand open (63.15 mW against 56.8 mW at 1.070 ns, 54.34 mW against 48.9 mW at
+1.25 ns, ``SIGNOFF OPEN``).
+The figures come from the whole sign-off of commit f1e0309 at both grades, run
+from a clean clone beside the locked limits whose build folder started empty,
+with ``make signoff SIGNOFF_FLAGS=--record``, and every one of the project's own
+scripts passed (``runs/2026-12-23-2.3-record.rst``).
+Against 2.2:
 
 ========================================== =========================== ===========================
-Figure                                     2.1 (d64cb92, record run)   2.2 (f2ab55e, record run)
+Figure                                     2.2 (f2ab55e, record run)   2.3 (f1e0309, record run)
 ========================================== =========================== ===========================
-Setup at 1.070 ns, func, SS / TT / FF      +31.4 / +115.7 / +161.9 ps  +32.8 / +117.2 / +160.4 ps
-Setup at 1.25 ns, func, SS / TT / FF       +211.4 / +295.7 / +341.9 ps +212.8 / +297.2 / +340.4 ps
-Setup, shift, SS / TT / FF                 +295.4 / +537.2 / +672.7 ps +295.4 / +537.2 / +672.7 ps
-Hold, func, SS / TT / FF                   +35.1 / +20.7 / +13.0 ps    +35.1 / +20.7 / +13.0 ps
-Cells after synthesis / placed             51,960 / 61,042             51,950 / 61,042
-Utilization after routing                  56.5%                       56.5%
-Clock insertion / skew, own report, SS     286.5 / 64.9 ps             286.5 / 64.9 ps
-Port-register spread, SS                   34.3 ps                     34.4 ps
-Power on the workload, TT, 1.070 / 1.25 ns 63.16 / 54.35 mW            63.16 / 54.35 mW
-SLVT share                                 1.9%                        1.9%
-IR drop VDD / VSS, 1.070 ns                2.16% / 2.13%               2.16% / 2.13%
-IR drop VDD / VSS, 1.25 ns                 1.86% / 1.83%               1.86% / 1.83%
-Mutants, 3733 / 3200                       90.0% / 93.3%               93.3% / 93.3%
+Setup at 1.070 ns, func, SS / TT / FF      +32.8 / +117.2 / +160.4 ps  +7.8 / +120.6 / +163.8 ps
+Setup at 1.25 ns, func, SS / TT / FF       +212.8 / +297.2 / +340.4 ps +187.8 / +300.6 / +343.8 ps
+Setup, shift, SS / TT / FF                 +295.4 / +537.2 / +672.7 ps +215.1 / +499.6 / +643.3 ps
+Hold, func, SS / TT / FF                   +35.1 / +20.7 / +13.0 ps    +33.1 / +20.4 / +13.1 ps
+Cells after synthesis / placed             51,950 / 61,042             51,207 / 60,223
+Clock insertion / skew, own report, SS     286.5 / 64.9 ps             284.9 / 53.1 ps
+Port-register spread, SS                   34.4 ps                     27.3 ps
+Power on the workload, TT, 1.070 / 1.25 ns 63.16 / 54.35 mW            63.15 / 54.34 mW
+IR drop VDD / VSS, 1.070 ns                2.16% / 2.13%               2.16% / 2.12%
 ========================================== =========================== ===========================
 
-The paths that the change touches keep at least +44.9 ps of setup at SS at
-1,070 ps and +45.2 ps of hold at FF (the specification's section on release
-2.2).
-The abstract of 2.2 equals 2.1's but for its header, and its timing views are
-committed in ``views/eco1/``; ``make eco-view-compare`` agreed with the routed
-block within 1.0 ps of slack at both grades, and ``make eco-check-views``
-passed at both.
-Its release commit is 7fe8a87, whose release run passed at both grades under
-the release bars from a clean clone whose build folder started empty
-(``SIGNOFF PASS``, 31 checks each, every own script passed, the same final DEF
-as the record build; ``runs/2026-12-22-2.2-release.rst``).
-The rest of this note describes release 2.1, whose base layers 2.2 keeps.
+The worst setup path at 1.070 ns, +7.8 ps at SS, runs from
+``relocation_data[19]`` through the intake's same-LBA search, the path with the
+least margin in the block.
+Release 2.2, a metal-only change of 2.1, is described in this note at commit
+baeca9f.
+The rest of this note describes release 2.1, whose outline, floorplan,
+constraints and flow 2.3 keeps; its figures are 2.1's.
 
 Release 2.1 is release 2.0 with spare cells in its base layers: 40 groups, 720
 cells, placed before global placement so that a later logic fix needs only
