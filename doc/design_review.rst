@@ -1040,14 +1040,13 @@ G1 to G5 are its faults and G6 to G10 its smaller points.
      - The rule on reset crossings named only the write sides of the two
        queues, while the read sides also write storage that a reset leaves.
      - moderate
-     - No fix. The core side takes the ring hold through a two-flop
-       synchronizer, so ``ring_rst_n`` reaches no core enable between edges.
-       ``axi_rst_n`` reaches the core's enables through the core reset, which
-       clears the registers that a queued write sets and, once both sides
-       hold, both queues' pointers. The ring copy's words are written under
-       valid bits that the ring reset clears.
-     - ``make check-fifo-enable`` (write sides only); the read sides by this
-       reasoning only
+     - The read sides follow the same rule. The core side takes the ring hold
+       through a two-flop synchronizer and its own hold from registers, so no
+       reset reaches the enable that applies a queued write, or the queue's
+       read side, between edges. The ring copy's words take their enable from
+       the registered ring hold, under valid bits that the ring reset clears.
+     - ``make check-fifo-enable`` (write sides only); the read sides by reading
+       the RTL only
    * - G6
      - The seven-edge latency of commits offered every cycle holds only once
        the port register has filled.
