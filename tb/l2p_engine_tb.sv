@@ -4240,6 +4240,22 @@ module l2p_engine_tb;
     wait_status(STATUS_CLEARING, 0);
     ring_check(REG_STATUS);
     check_counter(500);
+
+    // Every lane of the first two and the last two words of both files is set
+    // and read back, then read as 0 after a core reset, so the clearing must
+    // reach each end of the files.
+    progress("counters of the first and last two words of both files through a core reset");
+    for (int index = 0; index < 16; index++) begin
+      set_counter(index, 1000 + index);
+      set_counter(1008 + index, 2000 + index);
+    end
+    check_counter_range(0, 16);
+    check_counter_range(1008, 16);
+    core_reset();
+    configure();
+    wait_status(STATUS_CLEARING, 0);
+    check_counter_range(0, 16);
+    check_counter_range(1008, 16);
   endtask
 
   //--------------------------------------------------------------------------
