@@ -482,6 +482,18 @@ Period is that of ``core_clk`` in the functional mode that the run timed.
      - 16,741.0
      - 11,034
      - ``2026-12-23-2.3-record.rst``
+   * - 2026-12-23
+     - ``counters`` run: counts of the first and last words of both counter files through a core reset, on the design and with the clearing ended at word 126
+     - 1,070 and 1,250
+     - RTL simulation
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``2026-12-23-counter-clear-test.rst``
 
 The area of the first row is the cell area of a synthesis without clock gating
 and is not comparable with the later rows, which give the area figure of the
